@@ -26,3 +26,7 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+[[goal]]
+figure = "die_area_um2"          # the outline at RTL freeze: 132.408 x 88.29 um, 1.5:1 at 54% utilisation
+max = 11700

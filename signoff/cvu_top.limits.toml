@@ -54,8 +54,8 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[goal]]
-figure = "bench_tick_cycles"     # sustained cycles per tick, FIGURE tick_cycles of the workload run
-max = 1024
+figure = "bench_tick_cycles"     # sustained cycles per tick with four lanes a tile, FIGURE tick_cycles of the workload run
+max = 512
 
 [[goal]]
 figure = "bench_snapshot_cycles" # first to last beat of a snapshot with out_ready held high
