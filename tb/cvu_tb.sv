@@ -108,6 +108,13 @@ module cvu_tb;
     .scan_out      (scan_out)
   );
 
+  // Egress pattern coverage
+  int toggle_beats = 0;
+  int last_holds = 0;
+  int last_falls = 0;
+  int first_holds = 0;
+  int long_stalls = 0;
+
   // Verdict
   task automatic fail(input string reason);
     if (!finished) begin
@@ -120,6 +127,10 @@ module cvu_tb;
   task automatic pass();
     if (!finished) begin
       finished = 1'b1;
+      $display("egress patterns: %0d beats taken with out_ready toggling, %0d last beats held (%0d as out_last showed)",
+               toggle_beats, last_holds, last_falls);
+      $display("egress patterns: %0d first beats held, %0d stalls of %0d cycles or more",
+               first_holds, long_stalls, LongStallCycles);
       $display("%s ended at cycle %0d", test_name, cycle);
       $display("BENCH PASS");
       $finish;
@@ -322,17 +333,61 @@ module cvu_tb;
     end
   end
 
-  // Egress sink
-  int egress_stall_percent = 0;
-
   always @(posedge clk) begin
     if (core_inputs_random) begin
-      out_ready <= 1'($urandom);
       mbist_mode <= 1'($urandom);
       scan_in <= TopChains'({$urandom, $urandom, $urandom, $urandom, $urandom, $urandom});
-    end else begin
-      out_ready <= ($urandom_range(99) >= egress_stall_percent);
     end
+  end
+
+  // Egress sink
+  // out_ready changes on the falling edge of clk, so a hold can start in the
+  // cycle that first shows the last beat. Holds override the pattern.
+  int egress_stall_percent = 0;
+  bit egress_toggle = 1'b0;
+  bit egress_toggle_phase = 1'b0;
+  int egress_run_limit = 0;
+  int egress_run_left = 0;
+  bit egress_hold = 1'b0;
+  int egress_last_hold = 0;
+  int egress_last_left = 0;
+  bit egress_last_shown = 1'b0;
+
+  always @(negedge clk) begin : egress_sink
+    logic ready;
+
+    // Pattern
+    if (egress_toggle) begin
+      ready = cycle[0] ^ egress_toggle_phase;
+    end else if (egress_run_limit > 0) begin
+      ready = out_ready;
+      if (egress_run_left > 0) begin
+        egress_run_left = egress_run_left - 1;
+      end else begin
+        ready = !out_ready;
+        egress_run_left = ready ? $urandom_range(ReadyRunLimit - 1) : $urandom_range(egress_run_limit - 1);
+      end
+    end else begin
+      ready = ($urandom_range(99) >= egress_stall_percent);
+    end
+
+    // Holds
+    if (egress_last_hold > 0 && !egress_last_shown && out_valid === 1'b1 && out_last === 1'b1) begin
+      egress_last_shown = 1'b1;
+      egress_last_left = egress_last_hold;
+    end
+    if (egress_last_left > 0) begin
+      ready = 1'b0;
+      egress_last_left = egress_last_left - 1;
+    end
+    if (egress_hold) begin
+      ready = 1'b0;
+    end
+
+    if (core_inputs_random) begin
+      ready = 1'($urandom);
+    end
+    out_ready <= ready;
   end
 
   // Snapshot monitor
@@ -353,6 +408,8 @@ module cvu_tb;
   bit egress_held = 1'b0;
   logic [BeatBits-1:0] egress_held_data;
   logic egress_held_last;
+  logic egress_ready_before = 1'b0;
+  int stall_length = 0;
 
   always @(posedge clk) begin : egress_monitor
     logic [BeatBits-1:0] expected;
@@ -362,6 +419,25 @@ module cvu_tb;
       if (out_valid !== 1'b1 || out_data !== egress_held_data || out_last !== egress_held_last) begin
         fail("egress beat changed while out_ready was low");
       end
+    end
+
+    // Pattern coverage
+    if (checks_on && test_mode !== 1'b1 && snap_armed && out_valid === 1'b1 && out_ready !== 1'b1) begin
+      if (!egress_held && out_last === 1'b1) begin
+        last_holds = last_holds + 1;
+        if (egress_ready_before === 1'b1) begin
+          last_falls = last_falls + 1;
+        end
+      end
+      if (!egress_held && snap_beats == 0) begin
+        first_holds = first_holds + 1;
+      end
+      stall_length = stall_length + 1;
+      if (stall_length == LongStallCycles) begin
+        long_stalls = long_stalls + 1;
+      end
+    end else begin
+      stall_length = 0;
     end
     egress_held = (out_valid === 1'b1 && out_ready !== 1'b1);
     egress_held_data = out_data;
@@ -387,6 +463,9 @@ module cvu_tb;
           snap_first_cycle = cycle;
         end
         snap_last_cycle = cycle;
+        if (egress_toggle && egress_ready_before === 1'b0) begin
+          toggle_beats = toggle_beats + 1;
+        end
         if (snap_compare && out_data !== expected) begin
           if (snap_errors < 8) begin
             $display("mismatch on beat %0d (row %0d, columns %0d to %0d): got %h, expected %h",
@@ -405,6 +484,7 @@ module cvu_tb;
         end
       end
     end
+    egress_ready_before = out_ready;
   end
 
   // Model cases
@@ -873,6 +953,133 @@ module cvu_tb;
     end
   endtask
 
+  // Backpressure patterns
+  // A hold that ends before the STATUS checks would let a wrong done pass.
+  task automatic last_hold_guard();
+    if (snap_done || egress_last_left == 0) begin
+      fail("the last beat was taken before the STATUS checks ended");
+    end
+  endtask
+
+  // The snapshot's last beat waits hold_cycles from the cycle that first
+  // shows it. With busy_check, STATUS is read during the wait.
+  task automatic held_last_check(input string name, input int ticks, input int hold_cycles, input bit busy_check);
+    logic [31:0] status;
+    logic [1:0] response;
+    bit completed;
+    int holds;
+    int falls;
+    longint start;
+
+    holds = last_holds;
+    falls = last_falls;
+    load_snapshot(name, ticks);
+    egress_last_shown = 1'b0;
+    egress_last_hold = hold_cycles;
+    arm_snapshot(1'b0, 1'b0);
+    write_check(AddrCommand, CommandSnapshot, 4'hF, RespOkay, "snapshot request");
+
+    // Done only after the last beat is taken
+    if (busy_check) begin
+      start = cycle;
+      while (!egress_last_shown) begin
+        @(negedge clk);
+        if (cycle - start > 2 * SnapshotBeats) begin
+          fail($sformatf("no out_last after %0d of %0d beats", snap_beats, SnapshotBeats));
+        end
+      end
+      start = cycle;
+      wait_cycles(DoneCrossingCycles);
+      read_status(status);
+      last_hold_guard();
+      if (status[StatusSnapBusy] !== 1'b1 || status[StatusSnapAbort] !== 1'b0) begin
+        fail($sformatf("STATUS 0x%08h while the last beat waits", status));
+      end
+      axi_write(AddrCommand, CommandSnapshot, 4'hF, response, completed);
+      last_hold_guard();
+      if (!completed || response !== RespSlverr) begin
+        fail($sformatf("SNAPSHOT while the last beat waits answered %s", response_name(response)));
+      end
+      $display("last beat held %0d cycles, STATUS checked after %0d", hold_cycles, cycle - start);
+    end
+
+    wait_snapshot_done(2 * SnapshotBeats + hold_cycles);
+    egress_last_hold = 0;
+    if (last_holds != holds + 1 || last_falls != falls + 1) begin
+      fail($sformatf("last beat held %0d times, %0d of them as out_last showed, expected once",
+                     last_holds - holds, last_falls - falls));
+    end
+    start = cycle;
+    forever begin
+      read_status(status);
+      if (status[StatusSnapBusy] === 1'b0) begin
+        break;
+      end
+      if (cycle - start > BusyClearLimit) begin
+        fail($sformatf("SNAP_BUSY still high %0d cycles after the last beat", BusyClearLimit));
+      end
+    end
+    if (status[StatusSnapAbort] !== 1'b0) begin
+      fail($sformatf("STATUS 0x%08h after a snapshot with its last beat held", status));
+    end
+  endtask
+
+  // out_ready toggles every cycle through the snapshot, in both phases
+  task automatic toggle_check(input string name, input int ticks);
+    int beats;
+    for (int phase = 0; phase < 2; phase++) begin
+      beats = toggle_beats;
+      egress_toggle_phase = phase[0];
+      egress_toggle = 1'b1;
+      snapshot_check(name, ticks, 0);
+      egress_toggle = 1'b0;
+      if (toggle_beats != beats + SnapshotBeats) begin
+        fail($sformatf("%0d beats taken with out_ready toggling, expected %0d", toggle_beats - beats, SnapshotBeats));
+      end
+      $display("snapshot with out_ready toggling in phase %0d took %0d cycles", phase,
+               snap_last_cycle - snap_first_cycle + 1);
+    end
+  endtask
+
+  // out_ready low from before the request until the first beat has waited,
+  // then long random runs of stalls
+  task automatic held_first_check(input string name, input int ticks);
+    int holds;
+    int stalls;
+    longint start;
+
+    holds = first_holds;
+    load_snapshot(name, ticks);
+    egress_hold = 1'b1;
+    wait_cycles(2);
+    arm_snapshot(1'b0, 1'b0);
+    write_check(AddrCommand, CommandSnapshot, 4'hF, RespOkay, "snapshot request");
+    start = cycle;
+    while (!snap_seen_valid) begin
+      @(negedge clk);
+      if (cycle - start > 2 * SnapshotBeats) begin
+        fail("no first beat with out_ready low");
+      end
+    end
+    wait_cycles(FirstHoldCycles);
+    if (snap_beats != 0 || out_valid !== 1'b1) begin
+      fail("first beat not held while out_ready was low");
+    end
+
+    stalls = long_stalls;
+    egress_run_left = 0;
+    egress_run_limit = StallRunLimit;
+    egress_hold = 1'b0;
+    wait_snapshot_done(40 * SnapshotBeats);
+    egress_run_limit = 0;
+    if (first_holds != holds + 1 || long_stalls == stalls) begin
+      fail($sformatf("%0d first beats held and %0d long stalls, expected one and more",
+                     first_holds - holds, long_stalls - stalls));
+    end
+    $display("snapshot with long stall runs took %0d cycles, %0d stalls of %0d cycles or more",
+             snap_last_cycle - snap_first_cycle + 1, long_stalls - stalls, LongStallCycles);
+  endtask
+
   // Runs
   task automatic start_run(input bit mbist);
     rst_n = 1'b0;
@@ -986,6 +1193,14 @@ module cvu_tb;
     if (status[StatusSnapBusy] !== 1'b0 || status[StatusSnapAbort] !== 1'b0) begin
       fail($sformatf("STATUS 0x%08h after the snapshot", status));
     end
+
+    // Last beat held from the cycle that shows it, briefly and across STATUS reads
+    held_last_check("delta_step", 3, 1, 1'b0);
+    held_last_check("delta_step", 3, LastHoldCycles, 1'b0);
+    held_last_check("delta_step", 3, BusyHoldCycles, 1'b1);
+
+    // out_ready toggling
+    toggle_check("delta_step", 3);
   endtask
 
   // Stalls: random gaps on ingress and random out_ready
@@ -1023,6 +1238,9 @@ module cvu_tb;
     egress_stall_percent = 0;
     ingress_gap_percent = 0;
     check_results(case_ticks);
+
+    // First beat held, then long stall runs
+    held_first_check("workload", case_ticks);
   endtask
 
   // A tick that breaks framing sets FRAME_ERR, is dropped and changes nothing.

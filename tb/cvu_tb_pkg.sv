@@ -48,6 +48,18 @@ package cvu_tb_pkg;
   localparam int MaxTicks = 16;
   localparam int AxiTimeout = 400;
 
+  // Egress patterns, in cycles
+  // A wrong done event is given DoneCrossingCycles to reach STATUS before it
+  // is read, and BusyHoldCycles covers that wait with the reads after it.
+  localparam int LastHoldCycles = 3;
+  localparam int DoneCrossingCycles = 16;
+  localparam int BusyHoldCycles = 80;
+  localparam int FirstHoldCycles = 100;
+  localparam int StallRunLimit = 100;
+  localparam int ReadyRunLimit = 32;
+  localparam int LongStallCycles = 64;
+  localparam int BusyClearLimit = 300;
+
   // Addresses outside the register table
   localparam int UnmappedCount = 7;
   localparam logic [11:0] Unmapped [UnmappedCount] = '{
