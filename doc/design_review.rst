@@ -180,7 +180,7 @@ been made yet are marked planned.
        shift simulation through all 186 chains, ``reset_random`` (test pins
        random while both resets are asserted, then ``func``)
 
-Two more faults were found by running the design rather than by review.
+Three more faults were found by running the design rather than by review.
 
 .. list-table::
    :header-rows: 1
@@ -206,6 +206,17 @@ Two more faults were found by running the design rather than by review.
      - Each reset stays asserted for its minimum length after the mode pins
        settle (Interface), and the testbench holds to that rule.
      - ``reset_random`` on the final netlists (sign-off gate simulation)
+   * - B3
+     - ``out_ready``, with 500 ps of its cycle taken outside, drove the
+       enables of the 129 egress output flops through a buffer tree. Setup
+       missed by 15.9 ps at the top and by 29.4 ps in flat timing (run
+       record 011).
+     - medium
+     - Two output registers used in turn. ``out_ready`` moves only the read
+       pointer and the occupancy flops, and the FIFO pops on flops alone.
+     - setup at sign-off, ``snapshot`` (4,096 cycles with ``out_ready``
+       high), ``stalls`` (``out_ready`` toggling every cycle and low on
+       ``out_last``)
 
 One further point was a correction of an estimate, not a fault. The top
 will likely need 20,000 to 23,000 cells (the egress FIFO, the chain registers

@@ -136,7 +136,8 @@ Egress stream
      - out
      - High on beat 4,095.
 
-``out_valid``, ``out_data`` and ``out_last`` stay stable while ``out_valid`` is
+``out_valid`` rises without waiting for ``out_ready``. ``out_valid``,
+``out_data`` and ``out_last`` stay stable while ``out_valid`` is
 high and ``out_ready`` is low. A stall loses and repeats nothing. With
 ``out_ready`` high, the 4,096 beats go out on 4,096 consecutive cycles
 (``FIGURE snapshot_cycles``, first to last beat).

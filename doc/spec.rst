@@ -279,6 +279,15 @@ issues a read when it holds a credit for its beat. A stall on ``out_ready``
 therefore loses and repeats nothing, and with ``out_ready`` high the 4,096
 beats leave on consecutive cycles.
 
+The FIFO's head goes to two output registers that are filled and emptied in
+turn, with ``out_data`` and ``out_last`` selected by a one-bit read pointer.
+The FIFO pops whenever one of them is free, which depends only on flops.
+``out_ready`` therefore moves just the read pointer and the occupancy flops
+(``out_valid`` and a full flag), and never the enables of the 258 data flops.
+With ``out_ready`` high one register is written while the other is read, so
+the rate stays one beat a cycle. A single output register whose enable
+followed ``out_ready`` missed setup by 15.9 ps at the top (run record 011).
+
 The scalers load delta and mu when the divide ends and hold back every credit
 until then, so no beat uses an older delta. The first beat leaves 60 cycles
 after the end of a sweep that was in progress at the request, against the

@@ -2,8 +2,9 @@
 // beats leave in row-major order while read credits remain, go west and then
 // east along the columns, and come back on the row chains after the same
 // round trip from every tile. Each returning beat is scaled in four lanes and
-// written into a FIFO that holds one round trip, whose head feeds the output
-// register. Credits are withheld until the tick's delta has been loaded.
+// written into a FIFO that holds one round trip, whose head feeds two output
+// registers used in turn. Credits are withheld until the tick's delta has been
+// loaded.
 module cvu_egress
   import cvu_pkg::*;
   import cvu_top_pkg::*;
@@ -73,6 +74,12 @@ module cvu_egress
   logic [BeatBits:0]            fifo_head;
   logic                         push;
   logic                         pop;
+
+  logic [BeatBits:0]            out_entry [2];
+  logic                         write_select;
+  logic                         read_select;
+  logic                         out_full;
+  logic                         take;
 
   // Request generator
   assign issue = generating && delta_ready && (credits != '0);
@@ -182,7 +189,7 @@ module cvu_egress
 
   // FIFO
   assign push = scaled_valid[ScalerStages-1];
-  assign pop = (fifo_count != '0) && (!out_valid || out_ready);
+  assign pop = (fifo_count != '0) && !out_full;
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
@@ -220,29 +227,52 @@ module cvu_egress
     end
   end
 
-  // Output register
+  // Output stage
+  // Two registers are filled and emptied in turn. out_ready moves only the
+  // select and occupancy flops, so that no wide enable waits on it within the
+  // cycle. A beat written while the other is taken keeps one beat a cycle.
+  assign take = out_valid && out_ready;
+
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
+      write_select <= 1'b0;
+      read_select <= 1'b0;
       out_valid <= 1'b0;
-      out_last <= 1'b0;
+      out_full <= 1'b0;
       snapshot_done_toggle <= 1'b0;
     end else begin
       if (pop) begin
-        out_valid <= 1'b1;
-        out_last <= fifo_head[BeatBits];
-      end else if (out_ready) begin
-        out_valid <= 1'b0;
+        write_select <= !write_select;
       end
-      if (out_valid && out_ready && out_last) begin
+      if (take) begin
+        read_select <= !read_select;
+      end
+      if (pop && !take) begin
+        out_valid <= 1'b1;
+        out_full <= out_valid;
+      end else if (!pop && take) begin
+        out_valid <= out_full;
+        out_full <= 1'b0;
+      end
+      if (take && out_last) begin
         snapshot_done_toggle <= !snapshot_done_toggle;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop) begin
-      out_data <= fifo_head[BeatBits-1:0];
+    if (pop && !write_select) begin
+      out_entry[0] <= fifo_head;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (pop && write_select) begin
+      out_entry[1] <= fifo_head;
+    end
+  end
+
+  assign out_data = out_entry[read_select][BeatBits-1:0];
+  assign out_last = out_valid && out_entry[read_select][BeatBits];
 
 endmodule
