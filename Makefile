@@ -37,28 +37,40 @@ $(BUILD)/stamps/floorplan.done: $(BUILD)/stamps/synth.done FORCE
 	@scripts/stage.sh $@ $< $(FLOORPLAN_INPUTS) -- \
 	  $(LAYOUT) do-yosys do-1_synth do-floorplan
 
-$(BUILD)/stamps/place.done: $(BUILD)/stamps/floorplan.done FORCE | $(BUILD)/views $(BUILD)/reports
-	@scripts/stage.sh $@ $< $(PLACE_INPUTS) -- \
-	  $(MAKE) --no-print-directory stage-views FLOW_STEP=do-place VIEW_STAGE=3_place
+$(BUILD)/stamps/place.done: $(BUILD)/stamps/floorplan.done FORCE
+	@scripts/stage.sh $@ $< $(PLACE_INPUTS) -- $(LAYOUT) do-place
 
 $(BUILD)/stamps/cts.done: $(BUILD)/stamps/place.done FORCE
-	@scripts/stage.sh $@ $< $(CTS_INPUTS) -- \
-	  $(MAKE) --no-print-directory stage-views FLOW_STEP=do-cts VIEW_STAGE=4_cts
+	@scripts/stage.sh $@ $< $(CTS_INPUTS) -- $(LAYOUT) do-cts
 
 $(BUILD)/stamps/route.done: $(BUILD)/stamps/cts.done FORCE
-	@scripts/stage.sh $@ $< $(ROUTE_INPUTS) -- \
-	  $(MAKE) --no-print-directory stage-views FLOW_STEP=do-route VIEW_STAGE=5_route
+	@scripts/stage.sh $@ $< $(ROUTE_INPUTS) -- $(LAYOUT) do-route
 
 $(BUILD)/stamps/finish.done: $(BUILD)/stamps/route.done FORCE
 	@scripts/stage.sh $@ $< $(FINISH_INPUTS) -- \
-	  $(MAKE) --no-print-directory stage-views FLOW_STEP="do-finish do-gds" VIEW_STAGE=6_final
+	  $(MAKE) --no-print-directory finish-gds
 
-# One flow step, then the stage's DEF, netlist, figures and picture, and the GDS at the end
+.PHONY: finish-gds
+finish-gds: | $(BUILD)/views
+	$(LAYOUT) do-finish do-gds
+	cp $(BUILD)/orfs/results/$(PLATFORM)/$(DESIGN)/base/6_final.gds $(BUILD)/views/$(DESIGN)_6_final.gds
+
+# Views of each stage: DEF, netlist and figures, then the picture
+# They are redone from the stage's database when their script changes, and the
+# layout is left as it is.
+define stage_views
+$$(BUILD)/stamps/views_$(1).done: $$(BUILD)/stamps/$(2).done FORCE | $$(BUILD)/views $$(BUILD)/reports
+	@scripts/stage.sh $$@ $$< flow/common/write_views.tcl -- \
+	  $$(MAKE) --no-print-directory stage-views VIEW_STAGE=$(1)
+$(2): $$(BUILD)/stamps/views_$(1).done
+endef
+$(eval $(call stage_views,3_place,place))
+$(eval $(call stage_views,4_cts,cts))
+$(eval $(call stage_views,5_route,route))
+$(eval $(call stage_views,6_final,finish))
+
 .PHONY: stage-views
 stage-views:
-	$(LAYOUT) $(FLOW_STEP)
-	$(if $(filter 6_final,$(VIEW_STAGE)),cp $(BUILD)/orfs/results/$(PLATFORM)/$(DESIGN)/base/6_final.gds \
-	  $(BUILD)/views/$(DESIGN)_6_final.gds)
 	$(call LAYOUT_SCRIPT,flow/common/write_views.tcl,VIEW_STAGE=$(VIEW_STAGE))
 	$(MAKE) --no-print-directory $(BUILD)/views/$(DESIGN)_$(VIEW_STAGE).png
 
@@ -79,14 +91,14 @@ do-abstract:
 	  CORNERS=$(corner) VIEW_CORNERS="$(VIEW_CORNERS)" ABSTRACT_CLOSED=$(ABSTRACT_CLOSED)) &&) true
 
 # Layout picture, drawn by OpenROAD from the stage's DEF
-$(BUILD)/views/%.png: $(BUILD)/views/%.def
+$(BUILD)/views/%.png: $(BUILD)/views/%.def flow/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIRES=$(PICTURE_WIRES) \
 	  PICTURE_LEFS="$(PICTURE_LEFS)" openroad -exit -no_splash -no_init flow/common/picture.tcl \
 	  > $(BUILD)/reports/picture.log 2>&1 || (tail -20 $(BUILD)/reports/picture.log; exit 1)
 
 # Checks of the placed level, in every mode
 .PHONY: check-place
-check-place: $(BUILD)/stamps/place.done | $(BUILD)/reports
+check-place: $(BUILD)/stamps/views_3_place.done | $(BUILD)/reports
 	$(foreach sdc,$(MODE_SDCS),$(call LAYOUT_SCRIPT,scripts/check_layout.tcl,CHECK_STAGE=3_place \
 	  CHECK_SDC=$(abspath $(sdc)) CHECK_TARGETS=$(if $(filter $(sdc),$(firstword $(MODE_SDCS))),1,0)) \
 	  > $(BUILD)/reports/check_3_place_$(basename $(notdir $(sdc))).log 2>&1 || true;)
@@ -98,7 +110,7 @@ equiv: $(BUILD)/stamps/equiv.done
 
 # Early sign-off on the placed DEF
 .PHONY: early
-early: $(BUILD)/stamps/place.done
+early: $(BUILD)/stamps/views_3_place.done
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/views/$(DESIGN)_3_place.def
 
 # Continuous integration
@@ -118,7 +130,7 @@ ci-tile:
 # corner, netlist, SPEF and SDC of the final layout
 .PHONY: handoff
 HANDOFF = build/handoff/$(DESIGN)
-handoff: $(BUILD)/stamps/finish.done $(BUILD)/stamps/abstract.done
+handoff: $(BUILD)/stamps/views_6_final.done $(BUILD)/stamps/abstract.done
 	mkdir -p $(HANDOFF)
 	cp $(BUILD)/views/$(DESIGN)_6_final.gds $(HANDOFF)/$(DESIGN).gds
 	cp $(BUILD)/views/$(DESIGN).lef $(HANDOFF)/$(DESIGN).lef

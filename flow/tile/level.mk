@@ -30,8 +30,7 @@ SYNTH_LIBS = $(SLOW_LIBS) $(MACRO_LIBS)
 LEVEL_CONFIG = flow/tile/config.mk $(FLOW_SDC) tools/flow.mk
 FLOORPLAN_INPUTS = $(LEVEL_CONFIG) flow/tile/floorplan.tcl flow/tile/macros.tcl flow/tile/taps.tcl \
   flow/tile/pdn.tcl flow/tile/pin_order.txt flow/common/scan_swap.tcl
-PLACE_INPUTS = $(LEVEL_CONFIG) flow/common/scan_stitch.tcl flow/common/write_views.tcl \
-  flow/common/picture.tcl
+PLACE_INPUTS = $(LEVEL_CONFIG) flow/common/scan_stitch.tcl
 CTS_INPUTS = $(LEVEL_CONFIG) flow/common/clock_prepare.tcl flow/common/clock_finish.tcl
 ROUTE_INPUTS = $(LEVEL_CONFIG)
 FINISH_INPUTS = $(LEVEL_CONFIG)

@@ -36,9 +36,7 @@ LEVEL_CONFIG = flow/top/config.mk $(FLOW_SDC) tools/flow.mk $(TILE_LIB_SLOW) $(T
 FLOORPLAN_INPUTS = $(LEVEL_CONFIG) $(TILE_LEF) flow/common/scan_swap.tcl flow/top/tiles.tcl \
   flow/top/pdn.tcl flow/top/post_pdn.tcl flow/top/pins.tcl flow/top/pin_order.txt \
   flow/top/bumps.tcl flow/top/power_sources.toml rtl/common/cvu_pkg.sv
-PLACE_INPUTS = $(LEVEL_CONFIG) flow/top/fences.tcl flow/top/scan_stitch.tcl flow/top/mode_pin_buffers.tcl \
-  flow/common/write_views.tcl \
-  flow/common/picture.tcl
+PLACE_INPUTS = $(LEVEL_CONFIG) flow/top/fences.tcl flow/top/scan_stitch.tcl flow/top/mode_pin_buffers.tcl
 CTS_INPUTS = $(LEVEL_CONFIG) flow/top/clock_prepare.tcl flow/top/clock_finish.tcl \
   flow/common/clock_finish.tcl
 ROUTE_INPUTS = $(LEVEL_CONFIG) tools/top_global_route.tcl flow/top/route_eco.tcl
