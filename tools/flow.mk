@@ -28,7 +28,7 @@ LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LAYOUT_SCRIPT = $(LAYOUT) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(basename $(notdir $(1))) $(2)
 
 # Equivalence of the placed netlist with the RTL, scan held in functional mode
-$(BUILD)/stamps/equiv.done: $(BUILD)/stamps/place.done FORCE
+$(BUILD)/stamps/equiv.done: $(BUILD)/stamps/views_3_place.done FORCE
 	@scripts/stage.sh $@ $< $(RTL_FILES) tools/equiv.sh -- \
 	  tools/equiv.sh $(DESIGN) $(abspath $(BUILD)/equiv) $(abspath $(BUILD)/synth/$(DESIGN).v) \
 	    $(abspath $(BUILD)/synth/stages) $(abspath $(BUILD)/views/$(DESIGN)_3_place.v) \
