@@ -88,57 +88,53 @@ if {$corner eq [lindex $::env(VIEW_CORNERS) 0]} {
 
   # Pin shapes repeated as obstructions
   # The writer lists every shape under OBS, the pins' own too, merged with the
-  # tile's wire that leaves each pin, and a checker then reads the top's wire on
-  # a pin as too close to that obstruction. Obstructions lose the part that a
-  # pin covers: a copy of a pin goes, and a wire that starts on a pin starts at
-  # the pin's far end.
+  # tile's wire that leaves each pin. A copy of a pin goes, and the rest of such
+  # a wire is written into the pin's port, since it is the pin's own metal. As an
+  # obstruction, which has no net, it read as another net's shape at the line
+  # end of the top's wire on the pin (M5 end-of-line keep-out).
   set file [open $lef_file]
   set lines [split [read $file] "\n"]
   close $file
   set pin_shapes [dict create]
+  set pin_wires [dict create]
+  set moved {}
   set section ""
   set layer ""
+  set index -1
   foreach line $lines {
+    incr index
     set words [string trim $line]
     if {[regexp {^PIN } $words]} { set section pin }
     if {[regexp {^OBS} $words]} { set section obs }
-    if {[regexp {^LAYER (\S+)} $words -> layer]} continue
-    if {$section eq "pin" && [regexp {^RECT } $words]} {
-      dict lappend pin_shapes $layer [lrange $words 1 4]
-    }
-  }
-  set kept {}
-  set section ""
-  set dropped 0
-  set trimmed 0
-  foreach line $lines {
-    set words [string trim $line]
-    if {[regexp {^OBS} $words]} { set section obs }
-    if {[regexp {^LAYER (\S+)} $words -> layer]} {
-      lappend kept $line
+    if {[regexp {^LAYER (\S+)} $words -> layer] || ![regexp {^RECT } $words]} continue
+    if {$section eq "pin"} {
+      dict lappend pin_shapes $layer [list $index {*}[lrange $words 1 4]]
       continue
     }
-    if {$section eq "obs" && [regexp {^RECT } $words] && [dict exists $pin_shapes $layer]} {
-      lassign [lrange $words 1 4] x0 y0 x1 y1
-      foreach pin [dict get $pin_shapes $layer] {
-        lassign $pin px0 py0 px1 py1
-        if {$px0 >= $x0 && $px1 <= $x1 && $py0 == $y0 && $py1 <= $y1} {
-          set y0 $py1
+    if {![dict exists $pin_shapes $layer]} continue
+    lassign [lrange $words 1 4] x0 y0 x1 y1
+    foreach pin [dict get $pin_shapes $layer] {
+      lassign $pin pin_line px0 py0 px1 py1
+      if {$px0 == $x0 && $px1 == $x1 && $py0 == $y0 && $py1 <= $y1} {
+        lappend moved $index
+        if {$py1 < $y1} {
+          dict lappend pin_wires $pin_line "        RECT  $x0 $py1 $x1 $y1 ;"
         }
-      }
-      if {$y0 >= $y1} {
-        incr dropped
-        continue
-      }
-      if {$y0 != [lindex $words 2]} {
-        incr trimmed
-        set line "     RECT  $x0 $y0 $x1 $y1 ;"
+        break
       }
     }
-    lappend kept $line
+  }
+
+  set kept {}
+  set index -1
+  foreach line $lines {
+    incr index
+    if {$index ni $moved} { lappend kept $line }
+    if {[dict exists $pin_wires $index]} { lappend kept {*}[dict get $pin_wires $index] }
   }
   set file [open $lef_file w]
   puts -nonewline $file [join $kept "\n"]
   close $file
-  puts "Abstract: $dropped pin copies taken out of the obstructions, $trimmed trimmed at a pin"
+  puts "Abstract: [llength $moved] pin shapes taken out of the obstructions,\
+    [dict size $pin_wires] pin ports extended by their wire"
 }
