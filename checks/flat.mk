@@ -168,3 +168,16 @@ measure-m6-bands: | $(FLAT_BUILD)
 SIGNOFF_RUNS ?= build/signoff
 measure-ir:
 	@python3 checks/measures/ir_split.py $(SIGNOFF_RUNS)
+
+# Cells of each level by origin, and the paths that the hold buffers sit on
+CLASSES_TILE_NETLIST ?= build/tile/synth/cvu_tile.v
+CLASSES_TOP_NETLIST ?= build/top/synth/cvu_top.v
+.PHONY: measure-cell-classes
+measure-cell-classes: | $(FLAT_BUILD)
+	@MEASURE_NETLIST=$(CLASSES_TILE_NETLIST) MEASURE_DEF=$(FLAT_TILE_DEF) MEASURE_LEFS="$(FLAT_TILE_FINAL_LEFS)" \
+	  $(OPENROAD_MEASURE) checks/measures/cell_classes.tcl > $(FLAT_BUILD)/cell_classes_tile.log 2>&1; \
+	  tile=$$?; grep -v '^\[INFO' $(FLAT_BUILD)/cell_classes_tile.log; \
+	MEASURE_NETLIST=$(CLASSES_TOP_NETLIST) MEASURE_DEF=$(FLAT_TOP_DEF) MEASURE_LEFS="$(FLAT_TOP_LEFS)" \
+	  $(OPENROAD_MEASURE) checks/measures/cell_classes.tcl > $(FLAT_BUILD)/cell_classes_top.log 2>&1; \
+	  top=$$?; echo "cvu_top measured on $(FLAT_TOP_DEF) ($(FLAT_TOP_STAGE))"; grep -v '^\[INFO' $(FLAT_BUILD)/cell_classes_top.log; \
+	  test $$tile -eq 0 -a $$top -eq 0

@@ -274,52 +274,128 @@ proc check_tile_pins {block die} {
     "[expr {$count - [llength $off]}] of $count signal pins on the south edge[few $off]"
 }
 
-# Reserved M6 bands: routing blockages over a third of the M6 tracks, full width,
-# clear of the tile's own M6 shapes
-proc check_tile_bands {block die} {
-  set m6 [[ord::get_db_tech] findLayer M6]
-  set bands {}
-  foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    if {[[$box getTechLayer] getName] ne "M6"} continue
-    if {[$box xMin] <= [$die xMin] && [$box xMax] >= [$die xMax]} {
-      lappend bands [list [$box yMin] [$box yMax]]
+# M6 extent {yMin yMax} of the level's own wires, straps and pins
+proc m6_spans {block} {
+  set spans {}
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      $iterator begin $wire
+      while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $path_shape]} {
+          set shape [odb::dbWirePathShape_shape_get $path_shape]
+          if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M6"} {
+            lappend spans [list [$shape yMin] [$shape yMax]]
+          }
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M6"} {
+          lappend spans [list [$box yMin] [$box yMax]]
+        }
+      }
     }
   }
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] eq "M6"} {
+          lappend spans [list [$box yMin] [$box yMax]]
+        }
+      }
+    }
+  }
+  return $spans
+}
+
+# Heights between low and high that no span reaches
+proc free_bands {spans low high} {
+  set bands {}
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span y0 y1
+    if {$y0 > $low} {
+      lappend bands [list $low $y0]
+    }
+    set low [expr {max($low, $y1)}]
+  }
+  if {$low < $high} {
+    lappend bands [list $low $high]
+  }
+  return $bands
+}
+
+# Reserved M6 bands, full width, over a third of the M6 tracks at least
+# A placed tile reserves them with routing blockages. The routed DEF need not
+# keep those blockages, so there the bands are the heights that none of the
+# tile's own M6 wires, straps and pins reaches.
+proc check_tile_bands {block die} {
+  set m6 [[ord::get_db_tech] findLayer M6]
   set grid [$block findTrackGrid $m6]
   if {$grid eq "NULL"} {
     error "no M6 track grid in the DEF"
   }
   set tracks [$grid getGridY]
+
+  set blockages {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ne "M6"} continue
+    if {[$box xMin] <= [$die xMin] && [$box xMax] >= [$die xMax]} {
+      lappend blockages [list [$box yMin] [$box yMax]]
+    }
+  }
+  set routed 0
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
+  }
+  set spans [m6_spans $block]
+
+  # Tracks inside the bands
+  # A track on the edge of a free band touches a shape, so only a blockage
+  # counts its edge tracks.
+  set bands [expr {$routed ? [free_bands $spans [$die yMin] [$die yMax]] : $blockages}]
+  set margin [expr {$routed ? 1 : 0}]
   set covered 0
   foreach track $tracks {
     foreach band $bands {
-      if {$track >= [lindex $band 0] && $track <= [lindex $band 1]} {
+      if {$track >= [lindex $band 0] + $margin && $track <= [lindex $band 1] - $margin} {
         incr covered
         break
       }
     }
   }
   set share [expr {[llength $tracks] ? 100.0 * $covered / [llength $tracks] : 0}]
+  if {$routed} {
+    set widest [tcl::mathfunc::max 0 {*}[lmap band $bands {expr {[lindex $band 1] - [lindex $band 0]}}]]
+    set source [format "%d free bands between %d M6 wire, strap and pin shapes (widest %.3f um)" \
+      [llength $bands] [llength $spans] [um $widest]]
+  } else {
+    set source "[llength $bands] full-width M6 blockages"
+  }
   verdict [expr {$share >= 100.0 / 3}] "M6 bands" \
-    [format "%d full-width M6 blockages cover %d of %d M6 tracks, %.1f%% (at least 33.3%%)" \
-      [llength $bands] $covered [llength $tracks] $share]
+    [format "%s cover %d of %d M6 tracks, %.1f%% (at least 33.3%%)" $source $covered [llength $tracks] $share]
 
-  # The tile's own straps and wires stay out of the bands
+  # The tile's own shapes stay out of any blockage that the DEF still carries
+  if {[llength $blockages] == 0} return
   set intruders 0
-  foreach net [$block getNets] {
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} continue
-        foreach band $bands {
-          if {[overlaps [$box yMin] [$box yMax] {*}$band]} {
-            incr intruders
-          }
-        }
+  foreach span $spans {
+    foreach band $blockages {
+      if {[overlaps {*}$span {*}$band]} {
+        incr intruders
+        break
       }
     }
   }
-  verdict [expr {$intruders == 0}] "M6 bands clear" "$intruders M6 supply shapes inside a band"
+  verdict [expr {$intruders == 0}] "M6 bands clear" \
+    "$intruders of [llength $spans] M6 shapes inside the [llength $blockages] blockages"
 }
 
 # Top outline, about 575 x 215 um
