@@ -5,7 +5,7 @@ The plan was reviewed before any design work by reviewers who had no part in
 it and worked from the requirements and the plan alone. They worked concrete
 cases through it and recomputed its budgets, and reported only faults that
 they could show with a failing case. Findings R1 to R12 come from that review.
-A later review of the plan found S1 to S4. Every fix is now part of the
+A later review of the plan found S1 to S5. Every fix is now part of the
 specification and of Interface.
 
 The last column names the test or run that covers each finding. Bench runs
@@ -179,6 +179,18 @@ been made yet are marked planned.
      - setup and hold in ``shift`` at sign-off (runs 008, 011), the scan
        shift simulation through all 186 chains, ``reset_random`` (test pins
        random while both resets are asserted, then ``func``)
+
+   * - S5
+     - A tick whose ``in_last`` comes early, on beat 10, while the other bank
+       is swept, has already sent 20 words to the tiles. Passing on
+       ``bc_last`` would mark the bank full, and holding it back would leave
+       the next good tick rotated by 20 words.
+     - high
+     - ``bc_last`` before word 31 means a discard. The tile drops the words
+       of the free bank and fills it again from word 0, so the bank being
+       swept is untouched.
+     - ``framing`` (ticks of 1 to 32 beats between good ticks, and a tick of
+       10 beats during the previous tick's sweep, results against the model)
 
 Three more faults were found by running the design rather than by review.
 

@@ -25,17 +25,24 @@ arrives unrequested.
      - Figure
    * - ``workload``
      - twelve ticks back to back, then a snapshot against the model
-     - ``tick_cycles`` 512 (at most 1,024)
+     - ``tick_cycles`` 512 (at most 512)
    * - ``snapshot``
      - a snapshot before any tick, one right after a tick whose delta
-       differs from the one before, and one requested during a sweep
+       differs from the one before, and one requested during a sweep; the
+       last beat held 1, 3 and 80 cycles with ``out_ready`` falling as
+       ``out_last`` shows (status and a refused ``SNAPSHOT`` during the
+       hold), and two snapshots with ``out_ready`` toggling every cycle
      - ``snapshot_cycles`` 4,096
    * - ``stalls``
      - random gaps on ingress and random ``out_ready``, ticks arriving
-       during a snapshot
+       during a snapshot, the first beat held 100 cycles, long random
+       stall runs
      -
    * - ``framing``
-     - short and long ticks, ``FRAME_ERR`` and its clear, resynchronisation
+     - short and long ticks, ``FRAME_ERR`` and its clear, resynchronisation,
+       ticks of 1, 10 and 15 beats while the previous tick's sweep runs
+       (some with the next good tick right behind), results against the
+       model
      -
    * - ``axi``
      - every register, reset values, strobes, every ``SLVERR`` outcome, a

@@ -1253,7 +1253,80 @@ module cvu_tb;
     check_status_bit(StatusFrameError, 1'b0, "after FRAME_ERR was cleared");
   endtask
 
-  // Framing: short and long ticks, FRAME_ERR and resynchronisation
+  // A good tick, then a bad one whose in_last comes while that tick's sweep
+  // runs, which must leave the swept bank alone. With follow the next good
+  // tick is queued straight behind it and fills the free bank during the same
+  // sweep, and one more beat waits until that sweep frees its bank.
+  task automatic bad_tick_in_sweep(input int tick, input int beats, input int delay, input bit follow);
+    int base;
+    longint good_last;
+    longint bad_first;
+    longint bad_last;
+    longint sweep_over;
+    longint started_by;
+    string seen_by;
+    string what;
+
+    what = $sformatf("%0d-beat tick in the sweep of tick %0d", beats, tick);
+
+    // Good tick
+    base = ingress_accepted;
+    push_tick(tick - 1);
+    wait_accepted(base + BeatsPerTick, 4000);
+    good_last = ingress_last_cycles[$];
+
+    // Bad tick, then the next good tick and a one-beat probe
+    wait_cycles(delay);
+    push_random_beats(beats, beats);
+    if (follow) begin
+      push_tick(tick);
+      push_random_beats(1, 1);
+    end
+    wait_accepted(base + BeatsPerTick + 1, 4000);
+    bad_first = cycle - 1;
+    wait_accepted(base + BeatsPerTick + beats, 4000);
+    bad_last = ingress_last_cycles[$];
+
+    // End of the sweep, seen from outside
+    // Both banks are in use until the sweep ends, so the probe is taken no
+    // earlier. Without it TICK_COUNT is polled, which moves after the sweep.
+    if (follow) begin
+      wait_accepted(base + 2 * BeatsPerTick + beats + 1, 4000);
+      sweep_over = ingress_last_cycles[$];
+      seen_by = "bank free after";
+    end else begin
+      wait_tick_count(tick, 3000);
+      sweep_over = cycle;
+      seen_by = "TICK_COUNT moved by";
+    end
+
+    // Inside the sweep
+    // The sweep can't start before the tick's last beat and lasts SweepCycles,
+    // so it had started by sweep_over - SweepCycles and could not end before
+    // good_last + SweepCycles.
+    started_by = sweep_over - SweepCycles - good_last;
+    $display("%0d-beat bad tick taken %0d to %0d cycles after the last beat of tick %0d, whose sweep of %0d cycles had started by cycle %0d (%s %0d)",
+             beats, bad_first - good_last, bad_last - good_last, tick, SweepCycles, started_by,
+             seen_by, sweep_over - good_last);
+    if (bad_last - good_last < started_by || bad_last - good_last >= SweepCycles) begin
+      fail($sformatf("in_last of the %s came outside the sweep", what));
+    end
+
+    // Results of the good ticks
+    wait_ingress_idle(4000);
+    wait_tick_count(tick, 3000);
+    check_results(tick);
+    if (follow) begin
+      wait_tick_count(tick + 1, 3000);
+      check_results(tick + 1);
+    end
+
+    check_status_bit(StatusFrameError, 1'b1, {"after a ", what});
+    write_check(AddrStatus, 32'h1, 4'hF, RespOkay, "FRAME_ERR clear");
+    check_status_bit(StatusFrameError, 1'b0, "after FRAME_ERR was cleared");
+  endtask
+
+  // Framing: short and long ticks, bad ticks during sweeps, FRAME_ERR and resynchronisation
   task automatic run_framing();
     load_case("delta_step", 3, 3);
     start_run(1'b0);
@@ -1285,6 +1358,28 @@ module cvu_tb;
     run_ticks(3, 3);
     check_status_bit(StatusFrameError, 1'b0, "after good ticks");
     snapshot_check("delta_step", 3, SnapshotStartLimit);
+
+    // Bad ticks during sweeps, into either bank
+    // The first sweep after a reset waits for the memory clear, which would
+    // put the first bad tick ahead of it.
+    core_reset(CoreResetCycles);
+    wait_core_ready();
+    wait_cycles(MemoryClearCycles);
+    push_resync();
+    wait_ingress_idle(200);
+    check_cleared_results("after the core reset");
+    load_case("workload", 5, 12);
+    write_okay(AddrCtrl, 32'(case_k));
+
+    bad_tick_in_sweep(1, 10, 16, 1'b1);
+    bad_tick_in_sweep(3, 1, 100, 1'b0);
+    bad_tick_in_sweep(4, 15, 8, 1'b1);
+    bad_tick_in_sweep(6, 10, 400, 1'b0);
+    bad_tick_in_sweep(7, 1, 100, 1'b1);
+    bad_tick_in_sweep(9, 10, 100, 1'b0);
+    run_ticks(10, 12);
+    check_status_bit(StatusFrameError, 1'b0, "after good ticks");
+    snapshot_check("workload", 12, SnapshotStartLimit);
   endtask
 
   // Write and read of one register issued in the same cycle

@@ -43,6 +43,7 @@ package cvu_tb_pkg;
   localparam int SnapshotStartLimit = 96;
   localparam int TickCyclesLimit = 1024;
   localparam int MbistCyclesLimit = 50000;
+  localparam int MemoryClearCycles = 128;
 
   // Bench limits
   localparam int MaxTicks = 16;
