@@ -168,12 +168,18 @@ module cvu_tb;
   int core_onset_checks = 0;
   int axi_onset_checks = 0;
 
+  // Flops hold scan data until a reset that spans scan test takes effect
+  // again, so the streams are not judged again before rst_n rises
+  bit core_scan_reset = 1'b0;
+
   // In scan test the synchronisers' own flops shift too, so a reset counts
   // as taking effect anew once test_mode has fallen
   always @(posedge clk) begin
     if (rst_n !== 1'b1 && test_mode === 1'b1) begin
       core_low_edges <= 0;
       core_high_edges <= 0;
+      core_release_checked <= 1'b0;
+      core_scan_reset <= 1'b1;
     end else if (rst_n !== 1'b1) begin
       core_low_edges <= core_low_edges + 1;
       core_high_edges <= 0;
@@ -181,6 +187,7 @@ module cvu_tb;
     end else begin
       core_low_edges <= 0;
       core_high_edges <= core_high_edges + 1;
+      core_scan_reset <= 1'b0;
     end
     // Ports follow no protocol in scan test
     if (checks_on && test_mode !== 1'b1) begin
@@ -193,7 +200,7 @@ module cvu_tb;
       if (core_low_edges >= 4 && (in_ready !== 1'b0 || out_valid !== 1'b0)) begin
         fail("in_ready or out_valid high while the core is in reset");
       end
-      if (core_release_checked && core_high_edges < 2 && (in_ready !== 1'b0 || out_valid !== 1'b0)) begin
+      if (rst_n === 1'b1 && core_release_checked && core_high_edges < 2 && (in_ready !== 1'b0 || out_valid !== 1'b0)) begin
         fail("in_ready or out_valid high within two cycles of rst_n rising");
       end
       if (mbist_mode === 1'b1 && core_high_edges >= 4 && in_ready !== 1'b0) begin
@@ -203,7 +210,7 @@ module cvu_tb;
 
     // Reset onset
     if (rst_n !== 1'b1 && core_low_edges == 0) begin
-      core_onset_ready <= checks_on && in_ready === 1'b1 && in_valid === 1'b0 && mbist_mode === 1'b0
+      core_onset_ready <= checks_on && core_high_edges > 0 && in_ready === 1'b1 && in_valid === 1'b0 && mbist_mode === 1'b0
                           && test_mode === 1'b0;
     end
     if (rst_n !== 1'b1 && core_low_edges == 1 && core_onset_ready && test_mode === 1'b0) begin
@@ -218,6 +225,7 @@ module cvu_tb;
     if (axi_rst_n !== 1'b1 && test_mode === 1'b1) begin
       axi_low_edges <= 0;
       axi_high_edges <= 0;
+      axi_release_checked <= 1'b0;
     end else if (axi_rst_n !== 1'b1) begin
       axi_low_edges <= axi_low_edges + 1;
       axi_high_edges <= 0;
@@ -241,7 +249,7 @@ module cvu_tb;
           && {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b0) begin
         fail("AXI ready or valid high while the AXI domain is in reset");
       end
-      if (axi_release_checked && axi_high_edges < 2
+      if (axi_rst_n === 1'b1 && axi_release_checked && axi_high_edges < 2
           && {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b0) begin
         fail("AXI ready or valid high within two cycles of axi_rst_n rising");
       end
@@ -249,8 +257,8 @@ module cvu_tb;
 
     // Reset onset
     if (axi_rst_n !== 1'b1 && axi_low_edges == 0) begin
-      axi_onset_read <= checks_on && s_axi_rvalid === 1'b1 && s_axi_rready === 1'b0 && test_mode === 1'b0;
-      axi_onset_write <= checks_on && s_axi_bvalid === 1'b1 && s_axi_bready === 1'b0 && test_mode === 1'b0;
+      axi_onset_read <= checks_on && axi_high_edges > 0 && s_axi_rvalid === 1'b1 && s_axi_rready === 1'b0 && test_mode === 1'b0;
+      axi_onset_write <= checks_on && axi_high_edges > 0 && s_axi_bvalid === 1'b1 && s_axi_bready === 1'b0 && test_mode === 1'b0;
     end
     if (axi_rst_n !== 1'b1 && axi_low_edges == 1 && (axi_onset_read || axi_onset_write) && test_mode === 1'b0) begin
       axi_onset_checks <= axi_onset_checks + 1;
@@ -282,8 +290,10 @@ module cvu_tb;
 
   always @(posedge clk) begin
     if (test_inputs_random) begin
-      test_mode <= 1'($urandom);
-      scan_en <= 1'($urandom);
+      logic mode;
+      mode = 1'($urandom);
+      test_mode <= mode;
+      scan_en <= mode && 1'($urandom);
     end
   end
 
@@ -307,7 +317,7 @@ module cvu_tb;
       in_last <= 1'b0;
       ingress_was_random = 1'b0;
     end else begin
-      if (checks_on && test_mode !== 1'b1 && in_valid === 1'b1 && in_ready === 1'b1) begin
+      if (checks_on && test_mode !== 1'b1 && !core_scan_reset && in_valid === 1'b1 && in_ready === 1'b1) begin
         if (cycle == ingress_previous_cycle + 1) begin
           fail("ingress took beats in two consecutive cycles");
         end
@@ -422,7 +432,7 @@ module cvu_tb;
     end
 
     // Pattern coverage
-    if (checks_on && test_mode !== 1'b1 && snap_armed && out_valid === 1'b1 && out_ready !== 1'b1) begin
+    if (checks_on && test_mode !== 1'b1 && !core_scan_reset && snap_armed && out_valid === 1'b1 && out_ready !== 1'b1) begin
       if (!egress_held && out_last === 1'b1) begin
         last_holds = last_holds + 1;
         if (egress_ready_before === 1'b1) begin
@@ -454,7 +464,7 @@ module cvu_tb;
     end
 
     // Beats
-    if (checks_on && test_mode !== 1'b1 && out_valid === 1'b1 && out_ready === 1'b1) begin
+    if (checks_on && test_mode !== 1'b1 && !core_scan_reset && out_valid === 1'b1 && out_ready === 1'b1) begin
       if (!snap_armed) begin
         fail("egress beat without a requested snapshot");
       end else begin
