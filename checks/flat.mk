@@ -181,3 +181,46 @@ measure-cell-classes: | $(FLAT_BUILD)
 	  $(OPENROAD_MEASURE) checks/measures/cell_classes.tcl > $(FLAT_BUILD)/cell_classes_top.log 2>&1; \
 	  top=$$?; echo "cvu_top measured on $(FLAT_TOP_DEF) ($(FLAT_TOP_STAGE))"; grep -v '^\[INFO' $(FLAT_BUILD)/cell_classes_top.log; \
 	  test $$tile -eq 0 -a $$top -eq 0
+
+# Tile port delays on the routed top against the tile's budgets, per mode and corner
+# Each run measures the tile's mean clock arrival in a session of its own first,
+# since the top reads the tile as its timing view. Run with make -j2 at most.
+BUDGET_MODES ?= func mbist shift
+BUDGET_RUNS = $(foreach mode,$(BUDGET_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
+BUDGET_TOP_SPEF = $(if $(filter routed,$(FLAT_TOP_STAGE)),$(FLAT_TOP_SPEF))
+
+.PHONY: measure-port-budget $(addprefix port-budget-,$(BUDGET_RUNS))
+$(addprefix port-budget-,$(BUDGET_RUNS)): port-budget-%: $(FLAT_TILE_SPEF) $(BUDGET_TOP_SPEF) | $(FLAT_BUILD)
+	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	libs="$(if $(findstring slow,$*),$(FLAT_LIBS_slow),$(FLAT_LIBS_fast))"; \
+	if [ "$(FLAT_TOP_STAGE)" != routed ]; then \
+	  echo "FAIL  port budget $$mode $$corner: no routed top in $(FLAT_TOP_RESULTS)"; exit 1; \
+	fi; \
+	rm -f $(FLAT_BUILD)/port_budget_$*.rpt; \
+	MEASURE_STEP=tile MEASURE_MODE=$$mode MEASURE_CORNER=$$corner MEASURE_LIBS="$$libs" \
+	  MEASURE_NETLIST=$(FLAT_TILE_NETLIST) MEASURE_SPEF=$(FLAT_TILE_SPEF) MEASURE_SDC=constraints/tile/$$mode.sdc \
+	  MEASURE_INSERTION=$(FLAT_BUILD)/port_budget_$*.tile \
+	  $(STA_FLAT) checks/measures/port_budget.tcl > $(FLAT_BUILD)/port_budget_tile_$*.log 2>&1; \
+	  status=$$?; grep -a '^cvu_tile\|^FAIL' $(FLAT_BUILD)/port_budget_tile_$*.log; \
+	  if [ $$status -ne 0 ]; then rm -f $(FLAT_BUILD)/port_budget_$*.tile; exit 1; fi; \
+	MEASURE_STEP=top MEASURE_MODE=$$mode MEASURE_CORNER=$$corner MEASURE_LIBS="$$libs" \
+	  MEASURE_NETLIST=$(FLAT_TOP_NETLIST) MEASURE_SPEF=$(FLAT_TOP_SPEF) MEASURE_SDC=constraints/top/$$mode.sdc \
+	  MEASURE_VIEW=$(FLAT_TILE_VIEWS)/cvu_tile_$$corner.lib MEASURE_INSERTION=$(FLAT_BUILD)/port_budget_$*.tile \
+	  MEASURE_REPORT=$(FLAT_BUILD)/port_budget_$*.rpt \
+	  $(STA_FLAT) checks/measures/port_budget.tcl > $(FLAT_BUILD)/port_budget_$*.log 2>&1; \
+	  status=$$?; \
+	  grep -q '^\(pass\|FAIL\)  port budget ' $(FLAT_BUILD)/port_budget_$*.log || echo "FAIL  port budget $$mode $$corner: session ended without a verdict (exit $$status), see $(FLAT_BUILD)/port_budget_$*.log"; \
+	  test -f $(FLAT_BUILD)/port_budget_$*.rpt && awk '/^Clock latency/ {exit} {print}' $(FLAT_BUILD)/port_budget_$*.rpt; \
+	  grep -a '^FAIL\|^pass' $(FLAT_BUILD)/port_budget_$*.log; \
+	  test $$status -eq 0
+
+# Every run goes ahead, and the target fails if any of them failed
+measure-port-budget: | $(FLAT_BUILD)
+	@rm -f $(foreach run,$(BUDGET_RUNS),$(FLAT_BUILD)/port_budget_$(run).log $(FLAT_BUILD)/port_budget_$(run).rpt)
+	-@$(MAKE) --no-print-directory -k -j$(FLAT_JOBS) -Otarget -f $(firstword $(MAKEFILE_LIST)) $(addprefix port-budget-,$(BUDGET_RUNS))
+	@failed=0; \
+	for run in $(BUDGET_RUNS); do \
+	  grep -q '^pass  port budget ' $(FLAT_BUILD)/port_budget_$$run.log 2>/dev/null || failed=$$((failed + 1)); \
+	done; \
+	echo "port budgets: $$failed of $(words $(BUDGET_RUNS)) runs failed (tables in $(FLAT_BUILD)/port_budget_*.rpt)"; \
+	test $$failed -eq 0

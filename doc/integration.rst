@@ -193,32 +193,68 @@ Tile port budgets
 Every tile input is registered at the tile's edge, and every tile output
 comes from a register. The top's strip registers stand next to each tile
 column, a short wire from the tile's pins. The budgets therefore split the
-cycle at the tile's pins. They are the plan's figures and will be replaced by
-those of the top floorplan's run record.
+cycle at the tile's pins. They were measured on the routed top, at both corners
+and over all eight tiles (run record 012, ``make measure-port-budget``), as the
+delay at each tile pin counted from the tile's mean clock arrival (the top's
+latency at the tile's clock pin plus the tile's insertion delay). Each maximum
+is the worst measured delay plus 100 ps, and never less than the plan's 600 ps.
+Each minimum is the best measured delay less 20 ps, and 0 at most.
 
 .. list-table::
    :header-rows: 1
 
    * - Pins
      - Direction
-     - Top's share (strip register to pin)
-     - Tile's share (pin to edge register)
-   * - ``bc_*``, ``ctl_*``, ``snap_req``, ``snap_row``, ``snap_col``,
-       ``mbist_mode``, ``mbist_start``, ``rst_n``, ``tile_id``,
-       ``test_mode``, ``scan_en``, ``scan_in``
+     - Measured, worst and best (ps)
+     - Top's share, max and min (ps)
+   * - ``bc_*``
      - in
-     - 600 ps
-     - 370 ps
-   * - ``snap_valid``, ``snap_data``, ``sum_*``, ``mbist_done``,
-       ``mbist_fail``, ``scan_out``
+     - 382, 23
+     - 600, 0
+   * - ``ctl_*``
+     - in
+     - 229, 23
+     - 600, 0
+   * - ``snap_req``, ``snap_row``, ``snap_col``
+     - in
+     - 338, 25
+     - 600, 0
+   * - ``mbist_mode``, ``mbist_start``, ``rst_n``
+     - in
+     - 184, 20
+     - 600, 0
+   * - ``snap_data``, ``sum_dev``, ``sum_off``, ``sum_trace``
      - out
-     - 600 ps (pin to strip register)
-     - 370 ps (edge register to pin)
+     - under 400, 20
+     - 600, 0
+   * - ``snap_valid``
+     - out
+     - 675, 43
+     - 740, 0
+   * - ``sum_valid``
+     - out
+     - 712, 34
+     - 750, 0
+   * - ``mbist_done``, ``mbist_fail``
+     - out
+     - 315, -11
+     - 600, -40
+   * - ``scan_in``, ``scan_out`` (functional modes)
+     - in, out
+     - 614, 15
+     - 710 and 720, -10 and 0
+   * - ``scan_in``, ``scan_out``, ``scan_en`` (shift)
+     - in, out
+     - 2,414 and 4,067, 15
+     - 4,000 (``scan_en`` 4,170), -10 and 0
 
-Both shares count from the tile's mean clock arrival, and the setup
-uncertainty of 30 ps takes the rest of the 1,000 ps. The minimum delay is 0
-on both sides, because the top balances its strip registers to the tile's
-clock arrival.
+The two valid outputs drive the select of the top's payload muxes in every
+column, so the top needs them early. They take half of what the tile has left
+after its own path instead of the full 100 ps, which leaves the tile about
+220 ps for its register and pin buffer. The BIST flags reach the top's flag
+copies slightly before the tile's mean clock, so the tile holds them 40 ps.
+``tile_id`` and ``test_mode`` are constant at the top and keep 600 ps.
+Setup uncertainty (30 ps) takes the rest of the 1,000 ps.
 
 Power
 -----
