@@ -141,8 +141,9 @@ handoff: $(BUILD)/stamps/views_6_final.done $(BUILD)/stamps/abstract.done
 
 # Sign-off of every level from a clean checkout
 # Both levels to GDS, the tile's views for the top, the sign-off command on each
-# level (tile first: the top's levels check reads the tile's verdict), and the
-# project's own checks of what the command does not measure.
+# level (tile first: the top's levels check reads the tile's verdict, and the top
+# runs whatever the tile's verdict), and the project's own checks of what the
+# command does not measure. Both runs record their figures in runs/signoff.csv.
 .PHONY: signoff signoff-levels signoff-scripts
 signoff: signoff-levels signoff-scripts
 
@@ -153,8 +154,10 @@ signoff-levels:
 	$(MAKE) --no-print-directory LEVEL=top abstract
 	$(MAKE) --no-print-directory LEVEL=tile handoff
 	$(MAKE) --no-print-directory LEVEL=top handoff
-	signoff run -j $(NUM_CORES) signoff/cvu_tile.toml
-	signoff run -j $(NUM_CORES) signoff/cvu_top.toml
+	status=0; \
+	signoff run -j $(NUM_CORES) --record signoff/cvu_tile.toml || status=1; \
+	signoff run -j $(NUM_CORES) --record signoff/cvu_top.toml || status=1; \
+	exit $$status
 
 signoff-scripts:
 	$(MAKE) --no-print-directory -k check-floorplan-tile check-floorplan-top TOP_PLACED_DEF=build/top/views/cvu_top_6_final.def \

@@ -2,11 +2,16 @@
 # Hold repair runs once after the tree on placement estimates, and routing takes
 # up to about 25 ps from it. A few crossings into the AXI domain, which carry
 # 88 ps of hold uncertainty, then came out short by a few ps (run 010). Those
-# paths get hold buffers here, against the routed wires' estimates, and only
-# the nets that the buffers touch are routed again.
+# paths get hold buffers here, and only the nets that the buffers touch are
+# routed again. The repair reads the routed wires' extraction. On estimates
+# from the global routes it padded tile-to-strip paths that the extraction
+# shows well clear of hold, and took twice the buffers (run record 012).
 
 set block [ord::get_db_block]
-estimate_parasitics -global_routing
+set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+read_spef $spef
 
 set before [dict create]
 foreach inst [$block getInsts] {
