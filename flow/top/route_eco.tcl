@@ -15,17 +15,31 @@ read_spef $spef
 
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# Setup first, then hold
+# The top's registers are clocked up to 70 ps apart along the strip, so a few long
+# paths into the scalers miss setup once the routed wires are extracted. Sizing
+# and buffering them here leaves the rest of the routing as it is.
 global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 detailed_placement
 
-# Nets of the new buffers lose their old wires, so the router takes them again
+# Nets of new, resized or moved cells lose their old wires, so the router takes them again
+set added 0
+set changed 0
 set touched 0
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} continue
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    incr added
+  } elseif {[dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    incr changed
+  } else {
+    continue
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -36,7 +50,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "Hold ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $touched nets to route again"
+puts "Route ECO: $added cells added, $changed resized or moved, $touched nets to route again"
 global_connect
 global_route -end_incremental
 detailed_route {*}$::all_args
