@@ -47,6 +47,10 @@ proc record_delay {kind arguments} {
   set values {}
   for {set i 0} {$i < [llength $arguments]} {incr i} {
     set word [lindex $arguments $i]
+    if {[string is double -strict $word]} {
+      lappend values $word
+      continue
+    }
     switch -glob -- $word {
       -max { lappend sides max }
       -min { lappend sides min }
