@@ -74,3 +74,8 @@ export MEMORY_CLOCK_BUFFER = BUFx4_ASAP7_75t_R
 # Timing repair
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 10
+
+# The routed tile gets a design, setup and hold ECO on its extracted wires
+export POST_DETAIL_ROUTE_TCL = $(COMMON_FLOW)/route_eco.tcl
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 3

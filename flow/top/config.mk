@@ -83,7 +83,7 @@ export HOLD_SLACK_MARGIN = 20
 
 # The routed top gets a setup and hold ECO on its extracted wires. The margins
 # cover the difference to sign-off's extraction and timing.
-export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/route_eco.tcl
+export POST_DETAIL_ROUTE_TCL = $(COMMON_FLOW)/route_eco.tcl
 export ECO_SETUP_MARGIN = 15
 export ECO_HOLD_MARGIN = 10
 export SKIP_INCREMENTAL_REPAIR = 1

@@ -1,11 +1,13 @@
-# Hold ECO on the routed top, after detailed routing
-# Hold repair runs once after the tree on placement estimates, and routing takes
-# up to about 25 ps from it. A few crossings into the AXI domain, which carry
-# 88 ps of hold uncertainty, then came out short by a few ps (run 010). Those
-# paths get hold buffers here, and only the nets that the buffers touch are
-# routed again. The repair reads the routed wires' extraction. On estimates
-# from the global routes it padded tile-to-strip paths that the extraction
-# shows well clear of hold, and took twice the buffers (run record 012).
+# Route ECO on a level's routed database, on the extraction of its wires
+# Repair after the tree works on placement estimates, and routing takes up to about
+# 25 ps of hold slack from it. At the top a few crossings into the AXI domain, which
+# carry 88 ps of hold uncertainty, came out short by a few ps (run 010), and paths
+# into the scalers missed setup once extracted (run 012). At the tile a hold buffer
+# left to drive twelve memory pins broke the slew limit (run 012). Slew and
+# capacitance, then setup, then hold are repaired here, and only the nets of cells
+# that were added, resized or moved are routed again. On estimates from the global
+# routes the hold repair padded tile-to-strip paths that the extraction shows well
+# clear of hold, and took twice the buffers (run record 012).
 
 set block [ord::get_db_block]
 set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
@@ -18,11 +20,9 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Setup first, then hold
-# The top's registers are clocked up to 70 ps apart along the strip, so a few long
-# paths into the scalers miss setup once the routed wires are extracted. Sizing
-# and buffering them here leaves the rest of the routing as it is.
+# Slew and capacitance, setup, then hold
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 detailed_placement
