@@ -131,3 +131,13 @@ files rest on their typical-only abstract models and are estimates.
      - top 3,534 checker markers
      - n/a
      - `011 <011-top-signoff.rst>`_
+   * - 012
+     - both
+     - sign-off
+     - tile +20.0, top met
+     - 0
+     - tile +6.4, top met
+     - n/a
+     - 0 (checker and router)
+     - tile 3,518, top 4,710
+     - `012 <012-closure.rst>`_
