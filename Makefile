@@ -18,6 +18,7 @@ PLATFORM ?= asap7
 
 # Tool commands
 include tools/flow.mk
+include tools/views.mk
 
 $(BUILD)/stamps $(BUILD)/views $(BUILD)/reports:
 	mkdir -p $@
@@ -60,7 +61,7 @@ finish-gds: | $(BUILD)/views
 # layout is left as it is.
 define stage_views
 $$(BUILD)/stamps/views_$(1).done: $$(BUILD)/stamps/$(2).done FORCE | $$(BUILD)/views $$(BUILD)/reports
-	@scripts/stage.sh $$@ $$< flow/common/write_views.tcl -- \
+	@scripts/stage.sh $$@ $$< flow/common/write_views.tcl tools/views.mk -- \
 	  $$(MAKE) --no-print-directory stage-views VIEW_STAGE=$(1)
 $(2): $$(BUILD)/stamps/views_$(1).done
 endef
@@ -82,13 +83,14 @@ ABSTRACT_AFTER = $(word $(firstword $(subst _, ,$(ABSTRACT_STAGE))),synth floorp
 .PHONY: abstract
 abstract: $(BUILD)/stamps/abstract.done
 $(BUILD)/stamps/abstract.done: $(BUILD)/stamps/$(ABSTRACT_AFTER).done FORCE | $(BUILD)/views
-	@scripts/stage.sh $@ $< flow/common/abstract.tcl ABSTRACT_STAGE=$(ABSTRACT_STAGE) -- \
-	  $(MAKE) --no-print-directory do-abstract
+	@scripts/stage.sh $@ $< flow/common/abstract.tcl tools/views.mk ABSTRACT_STAGE=$(ABSTRACT_STAGE) \
+	  "pieces=$(ABSTRACT_SUPPLY_PIECE) $(ABSTRACT_SUPPLY_LAYER)" -- $(MAKE) --no-print-directory do-abstract
 
 .PHONY: do-abstract
 do-abstract:
 	$(foreach corner,$(VIEW_CORNERS),$(call LAYOUT_SCRIPT,flow/common/abstract.tcl,ABSTRACT_STAGE=$(ABSTRACT_STAGE) \
-	  CORNERS=$(corner) VIEW_CORNERS="$(VIEW_CORNERS)" ABSTRACT_CLOSED=$(ABSTRACT_CLOSED)) &&) true
+	  CORNERS=$(corner) VIEW_CORNERS="$(VIEW_CORNERS)" ABSTRACT_CLOSED=$(ABSTRACT_CLOSED) \
+	  ABSTRACT_SUPPLY_PIECE=$(ABSTRACT_SUPPLY_PIECE) ABSTRACT_SUPPLY_LAYER=$(ABSTRACT_SUPPLY_LAYER)) &&) true
 
 # Layout picture, drawn by OpenROAD from the stage's DEF
 $(BUILD)/views/%.png: $(BUILD)/views/%.def flow/common/picture.tcl

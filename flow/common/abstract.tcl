@@ -30,7 +30,7 @@ if {[string index $stage 0] >= 4} {
   set_propagated_clock [all_clocks]
 }
 if {[string index $stage 0] >= 5} {
-  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  extract_parasitics {*}$::env(VIEW_EXTRACT_ARGS) -ext_model_file $::env(RCX_RULES)
 } else {
   estimate_parasitics -placement
 }
@@ -125,16 +125,51 @@ if {$corner eq [lindex $::env(VIEW_CORNERS) 0]} {
     }
   }
 
+  set skipped [dict create]
+  foreach index $moved { dict set skipped $index 1 }
+
+  # Supply pins in pieces
+  # An analysis of the level above takes a block's current at the centre of
+  # each supply pin shape. One shape a strap put each strap's whole current
+  # at its middle, up to 4.4 um from the nearest strap above. The tile draws
+  # its current along the strap, at every M5 strap below, so each strap is
+  # written as abutting pieces one M5 pitch long, with the same outline.
+  set piece 0
+  if {[info exists ::env(ABSTRACT_SUPPLY_PIECE)] && $::env(ABSTRACT_SUPPLY_PIECE) ne ""} {
+    set piece $::env(ABSTRACT_SUPPLY_PIECE)
+  }
+  set supply_pin 0
+  set layer ""
+  set pieces 0
   set kept {}
   set index -1
   foreach line $lines {
     incr index
-    if {$index ni $moved} { lappend kept $line }
+    set words [string trim $line]
+    if {[regexp {^PIN } $words]} { set supply_pin 0 }
+    if {[regexp {^USE (POWER|GROUND) ;} $words]} { set supply_pin 1 }
+    if {[regexp {^OBS} $words]} { set supply_pin 0 }
+    regexp {^LAYER (\S+)} $words -> layer
+    if {[dict exists $skipped $index]} continue
+    if {$piece > 0 && $supply_pin && $layer eq $::env(ABSTRACT_SUPPLY_LAYER) \
+        && [regexp {^RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $words -> x0 y0 x1 y1] \
+        && $x1 - $x0 > 2 * $piece} {
+      set indent [string range $line 0 [expr {[string first RECT $line] - 1}]]
+      set steps [expr {int(ceil(($x1 - $x0) / $piece))}]
+      for {set step 0} {$step < $steps} {incr step} {
+        set left [expr {$x0 + $step * $piece}]
+        set right [expr {min($left + $piece, $x1)}]
+        lappend kept [format "%sRECT  %.3f %s %.3f %s ;" $indent $left $y0 $right $y1]
+        incr pieces
+      }
+      continue
+    }
+    lappend kept $line
     if {[dict exists $pin_wires $index]} { lappend kept {*}[dict get $pin_wires $index] }
   }
   set file [open $lef_file w]
   puts -nonewline $file [join $kept "\n"]
   close $file
   puts "Abstract: [llength $moved] pin shapes taken out of the obstructions,\
-    [dict size $pin_wires] pin ports extended by their wire"
+    [dict size $pin_wires] pin ports extended by their wire, $pieces supply pin pieces"
 }

@@ -50,7 +50,7 @@ if {[string index $stage 0] >= 4} {
   set_propagated_clock [all_clocks]
 }
 if {[string index $stage 0] >= 5} {
-  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  extract_parasitics {*}$::env(VIEW_EXTRACT_ARGS) -ext_model_file $::env(RCX_RULES)
 } else {
   estimate_parasitics -placement
 }

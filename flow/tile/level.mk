@@ -41,3 +41,7 @@ PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 
 # The tile's abstract is closed outside its pin strip and its M6 bands
 ABSTRACT_CLOSED = 1
+
+# Supply pins written in pieces of one M5 strap pitch (flow/common/abstract.tcl)
+ABSTRACT_SUPPLY_PIECE = 2.16
+ABSTRACT_SUPPLY_LAYER = M6
