@@ -128,18 +128,7 @@ ci-tile:
 	$(MAKE) --no-print-directory LEVEL=tile equiv
 	$(MAKE) --no-print-directory LEVEL=tile early
 
-# Hand-off views of a level for chip integration: GDS, LEF, Liberty of each
-# corner, netlist, SPEF and SDC of the final layout
-.PHONY: handoff
-HANDOFF = build/handoff/$(DESIGN)
-handoff: $(BUILD)/stamps/views_6_final.done $(BUILD)/stamps/abstract.done
-	mkdir -p $(HANDOFF)
-	cp $(BUILD)/views/$(DESIGN)_6_final.gds $(HANDOFF)/$(DESIGN).gds
-	cp $(BUILD)/views/$(DESIGN).lef $(HANDOFF)/$(DESIGN).lef
-	cp $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib) $(HANDOFF)/
-	cp $(BUILD)/views/$(DESIGN)_6_final.v $(HANDOFF)/$(DESIGN).v
-	cp $(BUILD)/orfs/results/$(PLATFORM)/$(DESIGN)/base/6_final.spef $(HANDOFF)/$(DESIGN).spef
-	cp $(BUILD)/orfs/results/$(PLATFORM)/$(DESIGN)/base/6_final.sdc $(HANDOFF)/$(DESIGN).sdc
+include flow/handoff.mk
 
 # Sign-off of every level from a clean checkout
 # Both levels to GDS, the tile's views for the top, the sign-off command on each
