@@ -151,6 +151,7 @@ signoff-levels:
 	exit $$status
 
 signoff-scripts:
+	$(MAKE) --no-print-directory LEVEL=tile place
 	$(MAKE) --no-print-directory -k check-floorplan-tile check-floorplan-top TOP_PLACED_DEF=build/top/views/cvu_top_6_final.def \
 	  xcheck-gates chain-map-check scan-shift gate-mbist flat-timing measures
 

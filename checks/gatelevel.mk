@@ -86,6 +86,7 @@ gate-mbist: gatelevel-netlists $(GATELEVEL_BUILD)/cells/asap7_L.v $(GATELEVEL_BU
 # The committed chain map must match the netlists
 .PHONY: chain-map-check
 chain-map-check: gatelevel-netlists
+	mkdir -p $(GATELEVEL_BUILD)
 	python3 checks/chain_map.py --tile $(GATELEVEL_TILE_NETLIST) --top $(GATELEVEL_TOP_NETLIST) \
 	  --csv $(GATELEVEL_BUILD)/chain_map.csv
 	tail -n +2 doc/chain_map.csv > $(GATELEVEL_BUILD)/chain_map_doc.body
