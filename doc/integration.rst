@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-bilge-cvu is a streaming covariance engine of about 575 x 215 um in ASAP7. It
+bilge-cvu is a streaming covariance engine of 595.08 x 214.92 um in ASAP7. It
 takes 128 returns a tick on a 128-bit ingress stream, keeps their EWMA
 covariance matrix in 72 register file memories inside eight hardened tiles,
 and sends shrunk snapshots out on a 128-bit egress stream. An AXI4-Lite slave
@@ -12,41 +12,73 @@ numbers, and the specification explains the design.
 Hand-off views
 --------------
 
-The project's Makefile builds every view from a clean checkout. The top's
-views contain the tiles, and the tile's views are handed over too, for flat
-timing and for checks inside the block.
+``make handoff`` writes the views of both levels from their final layouts, into
+``build/handoff/cvu_tile/`` and ``build/handoff/cvu_top/``. The top's views
+contain the tiles, and the tile's views are handed over too, for flat timing and
+for checks inside the block. Each folder has a short README that names the
+commit the views were made from. A view that can't be made stops make, and the
+folder is written afresh on every run.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Levels
-     - Content
+     - Files
+     - Made by
+     - Rests on
    * - GDS
-     - tile, top
-     - the layout, with the tiles merged into the top
+     - ``cvu_tile.gds``, ``cvu_top.gds``
+     - the flow's GDS merge of the final layout, with the tiles merged into
+       the top
+     - the kit's cell layouts. The register files are empty cells (see
+       Estimates).
    * - LEF
-     - tile, top
-     - the abstract with pins, supply pins and obstructions. The tile's
-       abstract leaves a third of the M6 tracks free in bands for the top.
+     - ``cvu_tile.lef``, ``cvu_top.lef``
+     - the abstract writer on the final database, with pins, supply pins and
+       obstructions
+     - the final layout. The tile's abstract is closed outside its pin strip
+       and leaves a third of the M6 tracks free in bands for the top.
    * - Liberty
-     - tile, top
-     - a timing model in ``func`` for each corner: slow (SS, 0.63 V, 100 C),
-       fast (FF, 0.77 V, 0 C) and typical (TT, 0.70 V, 25 C)
+     - ``*_slow.lib``, ``*_fast.lib``
+     - a timing model in ``func`` for each corner, slow (SS, 0.63 V, 100 C)
+       and fast (FF, 0.77 V, 0 C), each written in a session of its own with
+       the built clock tree and the extracted wires
+     - the kit's libraries of that corner and the register files' typical
+       view
+   * - Liberty, typical
+     - ``*_typical_estimate.lib``
+     - the same at TT, 0.70 V, 25 C
+     - an estimate, because no sign-off check times the typical corner
    * - Netlist
-     - tile, top
-     - the routed Verilog netlist with the scan chains stitched, the tiles
-       as instances in the top's
+     - ``cvu_tile.v``, ``cvu_top.v``
+     - the final Verilog netlist that the flow wrote, with the scan chains
+       stitched and the tiles as instances in the top's, without fill, decap
+       and tap cells
+     - the final database
    * - SPEF
-     - tile, top
-     - the extracted parasitics for each corner. Flat timing reads the
+     - ``*_slow.spef``, ``*_fast.spef``
+     - extraction (``extract_parasitics``) of the final database with the
+       platform's extraction rules, written by ``write_spef`` once for each
+       corner
+     - the ASAP7 rules file, which holds one model, so the two files are
+       equal. The top's files hold its own nets, and flat timing reads the
        tile's file once for each of ``u_tile_0`` to ``u_tile_7``.
    * - SDC
-     - tile, top
-     - one file for each mode, ``func``, ``mbist`` and ``shift``, in ps
-       and fF
+     - ``*_func.sdc``, ``*_mbist.sdc``, ``*_shift.sdc``
+     - the mode's constraints from ``constraints/``, read on the final
+       database with the parasitics of both corners and written out again
+     - the final clock tree, which sets the register that the port delays
+       count from
 
-The tile's pin order is kept in ``flow/tile/pin_order.txt``.
+The committed constraints count every port delay from the register nearest
+the mean clock arrival, which a procedure of the sign-off command finds on the
+built tree. An integrator needs the constraints as they were signed off, but
+in a form that any timer reads. The hand-off SDC therefore names that register
+as the reference pin of each port delay, holds the mode pins by case analysis,
+and needs neither that procedure nor the layout flow's own settings (the flow
+times ``func`` with ``scan_en`` and ``mbist_mode`` free). Times are in ps and
+capacitances in fF. The reason for each exception stays in the committed
+constraints.
 
 Clocks
 ------
@@ -187,6 +219,82 @@ Pins
 Inside the block, every tile pin is on the tile's edge that faces the strip,
 403 pins on a 130 um edge.
 
+Tile pins
+---------
+
+The tile pin table, generated from the final layout (``doc/tile_pins.csv``,
+written by ``make pin-table``), has one row for each of the tile's 405 pins. A
+row gives the direction, side and layer of the pin, its centre in um from the
+tile's lower left corner, its clock, and the maximum and minimum input or output
+delay of each mode in ps, as the tile's constraints set them (Tile port
+budgets). The last column names the modes that hold the pin constant.
+
+Every signal pin is on M5 on the south edge of the tile master, centred at
+y = 0.2 um, in the order of ``flow/tile/pin_order.txt``. The north row of tiles
+stands in R0 and the south row in MX, so the pins of both rows face the strip.
+From west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Direction
+     - Count
+     - x (um)
+   * - ``bc_*``
+     - in
+     - 66
+     - 1.26 to 22.24
+   * - ``ctl_*``
+     - in
+     - 6
+     - 22.57 to 24.20
+   * - ``snap_req``, ``snap_row``, ``snap_col``
+     - in
+     - 10
+     - 24.49 to 27.42
+   * - ``snap_valid``, ``snap_data``
+     - out
+     - 129
+     - 27.76 to 69.13
+   * - ``sum_valid``, ``sum_dev``, ``sum_off``, ``sum_trace``
+     - out
+     - 133
+     - 69.42 to 112.09
+   * - ``mbist_mode``, ``mbist_start``
+     - in
+     - 2
+     - 112.43 to 112.76
+   * - ``mbist_done``, ``mbist_fail``
+     - out
+     - 10
+     - 113.05 to 115.98
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 2
+     - 116.32 to 116.60
+   * - ``scan_in``
+     - in
+     - 20
+     - 116.94 to 123.08
+   * - ``scan_out``
+     - out
+     - 20
+     - 123.42 to 129.56
+   * - ``clk``
+     - in
+     - 1
+     - 129.85
+   * - ``rst_n``, ``tile_id``
+     - in
+     - 4
+     - 130.19 to 131.15
+
+``VDD`` and ``VSS`` are the tile's M6 straps (see Power). The script stops
+without writing the table when a mode leaves a signal pin without a maximum
+and a minimum delay, unless the pin is the clock or held constant in that mode,
+and when a pin does not lie on exactly one edge of the tile.
+
 Tile port budgets
 -----------------
 
@@ -261,14 +369,50 @@ Power
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. The tile's supply
 pins are its M6 straps, outside the bands kept for the top. The top's supply
-sources are bump pad areas on its M9 straps, at most 50 um apart for each
-rail, which is at least 60 pads per rail on 575 x 215 um.
+pins are bump pad areas on its M9 straps: 16 um pads on a 25 um lattice,
+alternating between the rails like a checkerboard, so that the pads of one
+rail are 50 um apart along rows and columns. The die holds 96 pads of each
+rail. ``flow/top/power_sources.toml`` lists the points on the M9 straps under
+each pad (generated from the grid by ``flow/top/bumps.tcl``), and the chip's
+bumps must land on these pad areas.
 
 The static IR drop inside the block is at most 3% of the supply per rail,
 from the bump to the cell, split as 0.5% in the tile and 2.5% at the top,
-because the two drops add. It is computed at the typical corner, with each
-128x64 memory counted at 2 mW and each 64x64 memory at 1 mW, 136 mW for the
-72 memories. The drop ahead of the bumps is the chip's.
+because the two drops add. It is computed at the typical corner (0.70 V) with
+the sign-off command's workload. The requirements count each 128x64 memory at
+2 mW and each 64x64 memory at 1 mW. The sign-off command adds these figures
+to the power that the memories' abstract Liberty gives (about 5.5 mW each at
+the workload), so the figures below are higher than the requirements' count
+and err on the safe side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tile
+     - Top
+     - Sum
+   * - Power (mW, typical corner)
+     - 79.7 a tile, of which 66.7 in its nine memories
+     - 650.4 for the block, the eight tiles included
+     -
+   * - Drop on ``VDD``
+     - 0.35% (2.43 mV)
+     - 0.33% (2.32 mV)
+     - 0.68% of 3%
+   * - Drop on ``VSS``
+     - 0.33% (2.31 mV)
+     - 0.31% (2.15 mV)
+     - 0.64% of 3%
+
+The figures are from the sign-off runs of run record 013 and rest on the
+abstract memory models, so they are estimates. The top's analysis takes each
+tile's current at the centre of every supply pin shape of the tile's
+abstract. The abstract therefore gives each M6 strap as abutting pieces one
+M5 strap pitch (2.16 um) long, which is where the tile draws its current.
+With one shape a strap, the whole current of a strap entered at its middle,
+up to 4.4 um from the nearest M7 strap, and the top read 3.7% (run record
+012). The drop ahead of the bumps is the chip's.
 
 Estimates
 ---------
@@ -279,6 +423,42 @@ merge the real memory layouts. Their Liberty is a typical view only, used at
 every corner with a 10% derate. Every figure that rests on these models is an
 estimate: the timing through the memories, the memory power, the total
 power and the IR drop.
+
+What was run and what was not
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run
+     - Not run
+   * - Scan
+     - chains stitched at both levels, every chain shifted in a gate-level
+       simulation of the final netlists, shift and capture timed at sign-off
+     - no ATPG, so there are no test patterns and no fault coverage figure
+   * - Memory BIST
+     - the March run over all 72 memories on the final netlists, and a run
+       with one stuck bit that sets exactly its flag
+     - the real memories' fault behaviour, since the models are abstract
+   * - Memories
+     - abstract models with a typical Liberty view, used at every corner
+       with a 10% derate
+     - real layouts, real slow and fast timing views and real power views
+   * - Timing
+     - each level at sign-off in every mode at the slow and fast corners
+       with extracted parasitics and 5% OCV, and flat timing across both
+       levels with an own script
+     - the typical corner (its Liberty view is an estimate), signal
+       integrity
+   * - Power and IR drop
+     - static drop at the typical corner on the sign-off workload
+     - dynamic drop, electromigration limits (the kit has none), the chip's
+       drop ahead of the bumps
+   * - Physical checks
+     - the kit's DRC deck, LVS and the router's own checker at both levels
+     - antenna rules (the kit has none), density fill
+
 
 Scan chain map
 --------------

@@ -519,7 +519,9 @@ pins, and M6 straps that are the tile's supply pins, kept out of the
 reserved bands. The top grid has M7 straps down to the tiles' M6 pins and the
 strip's grid, and M8 and M9 straps above. Its supply sources are bump pad
 areas on the M9 straps, at most 50 um apart for each rail, so the 575 x 215 um
-top has at least 12 x 5 = 60 of them per rail.
+top of the plan needs at least 12 x 5 = 60 of them per rail. The built top is
+595.08 x 214.92 um and has 96 pads of 16 um per rail, on a 25 um checkerboard
+of the two rails.
 
 The requirements allow 3% static drop per rail, counting each 128x64 memory
 at 2 mW and each 64x64 memory at 1 mW. That is 136 mW for the 72 memories.
@@ -549,6 +551,14 @@ With the logic the block draws about 1.8 W/mm2 (planned), about 220 mW on
 The drops add, since the tile's grid hangs on the top's. Every IR figure rests
 on the abstract memory models and the fixed memory powers, and is an
 estimate.
+
+The top's analysis takes a tile's current at the centre of each supply pin
+shape of the tile's abstract. The tile draws its current along each M6 strap,
+at every M5 strap below it, so the abstract gives each strap as abutting
+pieces of one M5 pitch (2.16 um) rather than one 130 um shape. With a single
+shape, a strap's whole current (5.7 mA) entered at its middle, 4.4 um from the
+nearest M7 strap, and the top read 3.7% of drop, nearly all of it in that
+stretch of M6.
 
 Clock tree
 ----------
