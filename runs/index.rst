@@ -141,3 +141,13 @@ files rest on their typical-only abstract models and are estimates.
      - 0 (checker and router)
      - tile 3,518, top 4,710
      - `012 <012-closure.rst>`_
+   * - 013
+     - both
+     - sign-off at 6aedabf, release 1.0 (``--release``: PASS at both levels)
+     - tile +20.0, top +4.7
+     - 0
+     - tile +10.1, top +16.8
+     - n/a
+     - 0 (checker and router)
+     - tile 3,518, top 4,759
+     - `013 <013-release.rst>`_
