@@ -9,7 +9,7 @@ CHECK_CELL_LEFS = $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 OPENROAD_CHECK = openroad -exit -no_splash -threads 1
 
-# Four-state simulation of RTL or of gates: $(SIM_RUN) TOP FILELIST LOG rtl|gates
+# Four-state simulation of RTL or of gates: $(SIM_RUN) TOP FILELIST LOG rtl|gates VERDICT
 SIM_RUN ?= tools/sim_run.sh
 
 # Placed layouts and the views that they need
@@ -82,11 +82,11 @@ $(CHECKS_BUILD)/cells/asap7_%.v: | $(CHECKS_BUILD)
 .PHONY: xcheck-rtl xcheck-gates
 xcheck-rtl: | $(CHECKS_BUILD)
 	printf '%s\n' $(XCHECK_RTL) $(XCHECK_MEMORIES) checks/xcheck_tb.sv > $(CHECKS_BUILD)/xcheck_rtl.f
-	$(SIM_RUN) cvu_xcheck_tb $(CHECKS_BUILD)/xcheck_rtl.f $(CHECKS_BUILD)/xcheck_rtl.log rtl
+	$(SIM_RUN) cvu_xcheck_tb $(CHECKS_BUILD)/xcheck_rtl.f $(CHECKS_BUILD)/xcheck_rtl.log rtl xcheck
 	grep -q '^xcheck PASS' $(CHECKS_BUILD)/xcheck_rtl.log
 
 xcheck-gates: $(CHECKS_BUILD)/cells/asap7_L.v $(CHECKS_BUILD)/cells/asap7_SL.v
 	test -f $(XCHECK_TOP_NETLIST) -a -f $(XCHECK_TILE_NETLIST) || { echo "xcheck-gates: $(XCHECK_TOP_NETLIST) or $(XCHECK_TILE_NETLIST) missing"; exit 1; }
 	printf '%s\n' $(XCHECK_GATES) $(XCHECK_MEMORIES) checks/xcheck_tb.sv > $(CHECKS_BUILD)/xcheck_gates.f
-	$(SIM_RUN) cvu_xcheck_tb $(CHECKS_BUILD)/xcheck_gates.f $(CHECKS_BUILD)/xcheck_gates.log gates
+	$(SIM_RUN) cvu_xcheck_tb $(CHECKS_BUILD)/xcheck_gates.f $(CHECKS_BUILD)/xcheck_gates.log gates xcheck
 	grep -q '^xcheck PASS' $(CHECKS_BUILD)/xcheck_gates.log

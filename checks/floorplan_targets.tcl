@@ -148,7 +148,7 @@ proc run_checks {} {
     set layer_limit M6
     set supply_limit M6
   } else {
-    check_top_outline $die
+    check_top_outline $die $macros
     check_top_tiles $macros
     check_top_pins $block $die
     set keepout_x [flow_setting MACRO_ROWS_HALO_X]
@@ -398,13 +398,38 @@ proc check_tile_bands {block die} {
     "$intruders of [llength $spans] M6 shapes inside the [llength $blockages] blockages"
 }
 
-# Top outline, about 575 x 215 um
-# The plan gives the size as "about", so we hold it to 5% either way.
-proc check_top_outline {die} {
+# Top outline, as the floorplan derives it
+# Width: four tiles, three channels, the west margin for the ingress and the east
+# margin for the egress. Height: two tiles, the strip and a margin to the south and
+# north. The die is the core plus one margin all round. Sizes as in the top's
+# floorplan table (flow/top/README.rst); the tile's size is read from its abstract.
+set top_floorplan {
+  channel 10.0 west 11.4 east 21.888 strip 27.0 north_south 4.59 die_margin 1.08
+}
+proc check_top_outline {die macros} {
+  set sizes $::top_floorplan
+  set tile ""
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq "cvu_tile"} {
+      set tile [$inst getMaster]
+      break
+    }
+  }
+  if {$tile eq ""} {
+    verdict 0 "outline" "no cvu_tile instance to derive the outline from"
+    return
+  }
+  set tile_width [um [$tile getWidth]]
+  set tile_height [um [$tile getHeight]]
+  set margin [dict get $sizes die_margin]
+  set want_width [expr {4 * $tile_width + 3 * [dict get $sizes channel] + [dict get $sizes west] \
+    + [dict get $sizes east] + 2 * $margin}]
+  set want_height [expr {2 * $tile_height + [dict get $sizes strip] + 2 * [dict get $sizes north_south] + 2 * $margin}]
   set width [um [$die dx]]
   set height [um [$die dy]]
-  set ok [expr {abs($width / 575.0 - 1) <= 0.05 && abs($height / 215.0 - 1) <= 0.05}]
-  verdict $ok "outline" [format "die %.3f x %.3f um (575 x 215 within 5%%)" $width $height]
+  set ok [expr {abs($width - $want_width) < 0.001 && abs($height - $want_height) < 0.001}]
+  verdict $ok "outline" [format "die %.3f x %.3f um, derived %.3f x %.3f um from tiles of %.3f x %.3f um" \
+    $width $height $want_width $want_height $tile_width $tile_height]
 }
 
 # Tiles in two rows of four, north R0 and south MX, channels of at most 12 um

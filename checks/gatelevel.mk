@@ -46,11 +46,11 @@ scan-shift: gatelevel-netlists $(GATELEVEL_BUILD)/cells/asap7_L.v $(GATELEVEL_BU
 	  --csv $(GATELEVEL_BUILD)/chain_map.csv --bench-dir $(GATELEVEL_BUILD)
 	printf '%s\n' $(GATELEVEL_TILE_FILES) $(SCAN_SHIFT_BENCH) checks/scan_shift/tile_shift_tb.sv \
 	  +chains=$(GATELEVEL_BUILD)/chains_tile.txt > $(GATELEVEL_BUILD)/shift_tile.f
-	$(SIM_RUN) tile_shift_tb $(GATELEVEL_BUILD)/shift_tile.f $(GATELEVEL_BUILD)/shift_tile.log gates
+	$(SIM_RUN) tile_shift_tb $(GATELEVEL_BUILD)/shift_tile.f $(GATELEVEL_BUILD)/shift_tile.log gates scan_shift
 	grep -q '^scan_shift PASS' $(GATELEVEL_BUILD)/shift_tile.log
 	printf '%s\n' $(GATELEVEL_TOP_FILES) $(SCAN_SHIFT_BENCH) checks/scan_shift/top_shift_tb.sv \
 	  +chains=$(GATELEVEL_BUILD)/chains_top.txt > $(GATELEVEL_BUILD)/shift_top.f
-	$(SIM_RUN) top_shift_tb $(GATELEVEL_BUILD)/shift_top.f $(GATELEVEL_BUILD)/shift_top.log gates
+	$(SIM_RUN) top_shift_tb $(GATELEVEL_BUILD)/shift_top.f $(GATELEVEL_BUILD)/shift_top.log gates scan_shift
 	grep -q '^scan_shift PASS' $(GATELEVEL_BUILD)/shift_top.log
 
 # The same shift on copies with one SI pin left open, at each level, which must fail
@@ -67,10 +67,10 @@ scan-shift-cut: scan-shift
 	! python3 checks/chain_map.py --tile $(SCAN_CUT)/cvu_tile.v --top $(GATELEVEL_TOP_NETLIST) --csv $(SCAN_CUT)/map.csv
 	! python3 checks/chain_map.py --tile $(GATELEVEL_TILE_NETLIST) --top $(SCAN_CUT)/cvu_top.v --csv $(SCAN_CUT)/map.csv
 	sed 's#^$(GATELEVEL_TILE_NETLIST)$$#$(SCAN_CUT)/cvu_tile.v#' $(GATELEVEL_BUILD)/shift_tile.f > $(SCAN_CUT)/shift_tile.f
-	! $(SIM_RUN) tile_shift_tb $(SCAN_CUT)/shift_tile.f $(SCAN_CUT)/shift_tile.log gates
+	! $(SIM_RUN) tile_shift_tb $(SCAN_CUT)/shift_tile.f $(SCAN_CUT)/shift_tile.log gates scan_shift
 	grep -q '^scan_shift: cvu_tile chain $(SCAN_CUT_TILE_CHAIN),' $(SCAN_CUT)/shift_tile.log
 	sed 's#^$(GATELEVEL_TOP_NETLIST)$$#$(SCAN_CUT)/cvu_top.v#' $(GATELEVEL_BUILD)/shift_top.f > $(SCAN_CUT)/shift_top.f
-	! $(SIM_RUN) top_shift_tb $(SCAN_CUT)/shift_top.f $(SCAN_CUT)/shift_top.log gates
+	! $(SIM_RUN) top_shift_tb $(SCAN_CUT)/shift_top.f $(SCAN_CUT)/shift_top.log gates scan_shift
 	grep -q '^scan_shift: cvu_top chain $(SCAN_CUT_TOP_CHAIN),' $(SCAN_CUT)/shift_top.log
 	@echo "scan-shift-cut: both cut chains failed as expected"
 
@@ -80,7 +80,7 @@ GATE_MBIST_FAULT ?=
 .PHONY: gate-mbist
 gate-mbist: gatelevel-netlists $(GATELEVEL_BUILD)/cells/asap7_L.v $(GATELEVEL_BUILD)/cells/asap7_SL.v
 	printf '%s\n' $(GATELEVEL_TOP_FILES) checks/gate_mbist/gate_mbist_tb.sv $(GATE_MBIST_FAULT) > $(GATELEVEL_BUILD)/gate_mbist.f
-	$(SIM_RUN) gate_mbist_tb $(GATELEVEL_BUILD)/gate_mbist.f $(GATELEVEL_BUILD)/gate_mbist.log gates
+	$(SIM_RUN) gate_mbist_tb $(GATELEVEL_BUILD)/gate_mbist.f $(GATELEVEL_BUILD)/gate_mbist.log gates gate_mbist
 	grep -q '^gate_mbist PASS' $(GATELEVEL_BUILD)/gate_mbist.log
 
 # The committed chain map must match the netlists

@@ -112,7 +112,11 @@ out of the repository:
    * - floorplan and scan targets
      - a placed tile with one memory flipped and one pin moved, a chain with
        one scan input cut, a top with a tile flipped and a pin on the wrong
-       edge
+       edge, a top whose die is 2.16 um wider than the floorplan derives
+   * - verdict of a four-state simulation
+     - four small benches: one that prints ``BENCH FAIL`` before
+       ``BENCH PASS``, one whose last verdict line is not ``BENCH PASS``, one
+       that stops on ``$fatal`` and one that never ends (20 s time-out)
    * - SLVT share
      - a placed tile with every cell renamed to SLVT
    * - BIST map

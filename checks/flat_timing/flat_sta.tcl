@@ -140,6 +140,19 @@ set worst [sta::worst_slack -$side]
 set total [sta::total_negative_slack -$side]
 set failing [llength [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -slack_max -0.001]]
 
+# Start and end of a path, by pin name
+proc path_ends {end} {
+  set start_pin [[[$end path] start_path] pin]
+  return "[get_full_name $start_pin] -> [get_full_name [$end pin]]"
+}
+set worst_paths [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+if {[llength $worst_paths]} {
+  set worst_ends [path_ends [lindex $worst_paths 0]]
+} else {
+  set worst_ends "none"
+  lappend problems "no $check path found"
+}
+
 file mkdir [file dirname $report]
 set channel [open $report w]
 puts $channel "Flat $check timing, $mode mode, $corner corner ($label)\n"
@@ -182,7 +195,7 @@ foreach tile $tiles {
     set first [lindex $ends 0]
     set slack [sta::time_sta_ui [$first slack]]
     if {$worst_crossing eq "" || $slack < [lindex $worst_crossing 0]} {
-      set worst_crossing [list $slack $tile $direction]
+      set worst_crossing [list $slack $tile $direction [path_ends $first]]
     }
     set summary [format "%s %-6s %4d paths, worst slack %7.1f ps" $tile $direction [llength $ends] $slack]
     if {!$top_tree} {
@@ -221,9 +234,9 @@ foreach problem [lrange $problems 0 9] { puts "FAIL  $problem" }
 if {[llength $problems] > 10} {
   puts "FAIL  and [expr {[llength $problems] - 10}] more input faults"
 }
-puts [format "%s  flat %s %s %s: worst slack %.1f ps, TNS %.1f ps, %d failing endpoints, worst crossing %.1f ps (%s %s), %s; report %s" \
-  $verdict $mode $corner $check $worst $total $failing \
-  {*}[expr {$worst_crossing eq "" ? {0 none -} : $worst_crossing}] $label $report]
+puts [format "%s  flat %s %s %s: worst slack %.1f ps (%s), TNS %.1f ps, %d failing endpoints, worst crossing %.1f ps (%s %s, %s), %s; report %s" \
+  $verdict $mode $corner $check $worst $worst_ends $total $failing \
+  {*}[expr {$worst_crossing eq "" ? {0 none - none} : $worst_crossing}] $label $report]
 exit [expr {$verdict eq "pass" ? 0 : 1}]
 
 } message]} {
