@@ -72,7 +72,8 @@ arrives unrequested.
      - every input random before and during reset, then traffic
      -
    * - ``extremes``
-     - ``k`` of 0 (the delta clamp) and 15, returns of -32768 everywhere,
+     - ``k`` of 0 (the delta clamp), 14 (delta low enough for the snapshot
+       to show every entry's rounding) and 15, returns of -32768 everywhere,
        ``S_off`` of 0
      -
 

@@ -67,6 +67,7 @@ CASES = [
     ("delta_step", 3, delta_step(5102), [0, 2, 3]),
     ("k0", 0, market(5103, 2), [1, 2]),
     ("k15", 15, market(5104, 4), [4]),
+    ("k14", 14, market(5107, 3, 0.1), [3]),
     ("min_returns", 1, [[LOW] * model.ASSETS] * 3, [3]),
     ("small", 2, small(5106), [3]),
     ("post_mbist", 2, settling(5111), [3]),
@@ -145,6 +146,9 @@ def check(name, results, sensitivity):
         assert all(s_off == 0 and delta == model.ONE for _, s_off, delta in results), "small must keep S_off at 0"
     if name == "delta_step":
         assert results[2][2] != results[1][2], "delta_step must change delta on tick 3"
+    if name == "k14":
+        # Delta must stay below 1.0, or the snapshot hides the rounding of every entry
+        assert results[2][2] < model.ONE // 8, "k14 tick 3 must keep delta low"
     if name == "min_returns":
         assert all(s_off > 0 for _, s_off, _ in results)
     if name == "post_mbist":

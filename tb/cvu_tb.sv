@@ -2214,7 +2214,7 @@ module cvu_tb;
     end
   endtask
 
-  // Extremes: k = 0 with the delta clamp, k = 15, x = -32768, S_off = 0
+  // Extremes: k = 0 with the delta clamp, k = 15, k = 14 with a low delta, x = -32768, S_off = 0
   task automatic run_extremes();
     start_run(1'b0);
 
@@ -2223,6 +2223,7 @@ module cvu_tb;
       fail("k0 does not clamp delta after tick 1");
     end
     extreme_case("k15", 15, 4, '{4});
+    extreme_case("k14", 14, 3, '{3});
     extreme_case("min_returns", 1, 3, '{3});
     extreme_case("small", 2, 3, '{3});
     for (int tick = 1; tick <= 3; tick++) begin

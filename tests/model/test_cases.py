@@ -22,12 +22,12 @@ def test_cases_are_current(tmp_path):
     generated = sorted(path.name for path in tmp_path.glob("*.hex"))
     committed = sorted(path.name for path in CASES.glob("*.hex"))
     assert generated == committed
-    assert len(committed) == 24
+    assert len(committed) == 27
     for name in committed:
         assert (tmp_path / name).read_bytes() == (CASES / name).read_bytes(), name
 
 
-@pytest.mark.parametrize("name", ["workload", "delta_step", "k0", "k15", "min_returns", "small", "post_mbist"])
+@pytest.mark.parametrize("name", ["workload", "delta_step", "k0", "k15", "k14", "min_returns", "small", "post_mbist"])
 def test_case_replays(name):
     info = hex_lines(CASES / f"{name}.info.hex")
     k, ticks = info[0], info[1]
