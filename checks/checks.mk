@@ -90,3 +90,20 @@ xcheck-gates: $(CHECKS_BUILD)/cells/asap7_L.v $(CHECKS_BUILD)/cells/asap7_SL.v
 	printf '%s\n' $(XCHECK_GATES) $(XCHECK_MEMORIES) checks/xcheck_tb.sv > $(CHECKS_BUILD)/xcheck_gates.f
 	$(SIM_RUN) cvu_xcheck_tb $(CHECKS_BUILD)/xcheck_gates.f $(CHECKS_BUILD)/xcheck_gates.log gates
 	grep -q '^xcheck PASS' $(CHECKS_BUILD)/xcheck_gates.log
+
+# Lane word swap: a lane with stage0_word[2] inverted against the lane as written
+# The copy with the inversion is made in the build folder from the lane's RTL.
+# Only the memory addresses may depend on stage0_word, which the fanout step checks.
+LANE_SWAP_BUILD = $(CHECKS_BUILD)/lane_swap
+.PHONY: check-lane-swap
+check-lane-swap: | $(CHECKS_BUILD)
+	rm -rf $(LANE_SWAP_BUILD) && mkdir -p $(LANE_SWAP_BUILD)
+	sed -e 's/^module cvu_lane$$/module cvu_lane_m11/' \
+	  -e 's/^  assign ram_read_address = stage0_word;$$/  assign ram_read_address = stage0_word ^ 7'"'"'d4;/' \
+	  -e 's/^    stage1_word <= stage0_word;$$/    stage1_word <= stage0_word ^ 7'"'"'d4;/' \
+	  rtl/tile/cvu_lane.sv > $(LANE_SWAP_BUILD)/cvu_lane_m11.sv
+	test $$(diff rtl/tile/cvu_lane.sv $(LANE_SWAP_BUILD)/cvu_lane_m11.sv | grep -c '^>') -eq 3
+	yosys -q -l $(LANE_SWAP_BUILD)/fanout.log -p 'read_slang rtl/common/cvu_pkg.sv rtl/tile/cvu_multiplier.sv rtl/tile/cvu_lane.sv --top cvu_lane; prep -top cvu_lane; flatten; select -assert-none w:stage0_word %co* o:* %i o:ram_read_address o:ram_write_address %u %d'
+	sby -f -d $(LANE_SWAP_BUILD)/lane checks/lane_swap/lane_swap.sby lane > $(LANE_SWAP_BUILD)/lane.log 2>&1 || { tail -5 $(LANE_SWAP_BUILD)/lane.log; exit 1; }
+	sby -f -d $(LANE_SWAP_BUILD)/memory checks/lane_swap/lane_swap.sby memory > $(LANE_SWAP_BUILD)/memory.log 2>&1 || { tail -5 $(LANE_SWAP_BUILD)/memory.log; exit 1; }
+	grep -h 'DONE (PASS' $(LANE_SWAP_BUILD)/lane.log $(LANE_SWAP_BUILD)/memory.log

@@ -85,7 +85,7 @@ The runs cover 99.8% of the RTL's lines and 99.5% of its branches, against
 RTL too). The mutant check catches 29 of 30 mutants over all modules and 19
 of 20 in control logic, against 26 and 14.
 
-Two mutants survive, and no test at the ports can catch them within the
+The mutants below survive, and no test at the ports can catch them within the
 rules of Interface:
 
 - In the tick control, the clear's bookkeeping may start in ``mbist`` mode
@@ -95,6 +95,17 @@ rules of Interface:
 - In a collar, a read enable stuck at 1 reads the memory in every cycle. Data
   is used only in the cycle after a real read, which reads the same address
   either way, so the extra reads land in cycles whose results are discarded.
+- In the tile's draw, bit 2 of a lane's stage 0 word (``stage0_word``,
+  lane 1) inverted moves every access of that lane from word ``a`` to word
+  ``a`` xor 4. The register feeds only the read address of the lane's two
+  memories and, through the later stages, their write address, so reads and
+  updates move together. The clear takes its word from the tile's own
+  counter and writes zeros to all 128 words, and the top starts no sweep or
+  snapshot until it has ended, so from then on the mutant holds at word
+  ``a`` xor 4 what the design holds at word ``a`` and every read returns the
+  same data. The March engine drives the memories with its own addresses
+  and writes before it reads. ``make check-lane-swap`` proves this for one
+  lane with its two memories, from a reset and a clear, by induction.
 
 Own checks
 ----------
@@ -125,6 +136,9 @@ out of the repository:
        pin left unconnected
    * - equivalence in the flow
      - a gate changed in the placed netlist
+   * - lane word swap proof
+     - a lane copy that inverts bit 2 of the read address but not of the
+       write address, and one whose ``read_entry`` depends on ``stage0_word``
 
 The flow's equivalence check compares the netlist with its scan outputs
 removed. It therefore missed a netlist fault that joined a flop's constant
