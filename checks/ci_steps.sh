@@ -28,6 +28,7 @@ function_lane() {
   step top-function signoff run -j 8 signoff/cvu_top.toml --only lock,design,bench,mutants,coverage --out build/ci/top_function
   step tile-function signoff run -j 8 signoff/cvu_tile.toml --only lock,design,bench --out build/ci/tile_function
   step xcheck-rtl make --no-print-directory xcheck-rtl
+  step lane-swap make --no-print-directory check-lane-swap
   step bist-map bash -c 'make --no-print-directory bist-map && git diff --exit-code doc/bist_map.csv'
 }
 
