@@ -268,9 +268,61 @@ module cvu_tb;
     end
   end
 
+  // Mode pin stimulus
+  // The bench checks its own stimulus against the window for the mode pins,
+  // counting rising edges of clk. The first edge only takes the power-up values.
+  bit mode_pins_sampled = 1'b0;
+  logic mbist_mode_seen = 1'b0;
+  logic test_mode_seen = 1'b0;
+  logic rst_n_seen = 1'b0;
+  logic axi_rst_n_seen = 1'b0;
+  int core_reset_edges = 0;
+  int both_reset_edges = 0;
+  int mbist_mode_settled = CoreResetCycles;
+  int test_mode_settled = CoreResetCycles;
+
+  always @(posedge clk) begin
+    if (mode_pins_sampled) begin
+      if (mbist_mode !== mbist_mode_seen) begin
+        if (rst_n !== 1'b0 || core_reset_edges < ModePinDelayCycles) begin
+          fail("bench moved mbist_mode outside its window in a core reset");
+        end
+        mbist_mode_settled = 1;
+      end else if (rst_n === 1'b0) begin
+        mbist_mode_settled = mbist_mode_settled + 1;
+      end
+      if (test_mode !== test_mode_seen) begin
+        if (rst_n !== 1'b0 || axi_rst_n !== 1'b0 || both_reset_edges < ModePinDelayCycles) begin
+          fail("bench moved test_mode outside its window in both resets");
+        end
+        test_mode_settled = 1;
+      end else if (rst_n === 1'b0 && axi_rst_n === 1'b0) begin
+        test_mode_settled = test_mode_settled + 1;
+      end
+      if (test_mode !== 1'b1 && scan_en !== 1'b0) begin
+        fail("bench raised scan_en outside scan test");
+      end
+      if (rst_n_seen === 1'b0 && rst_n !== 1'b0 && (mbist_mode_settled < CoreResetCycles || test_mode_settled < CoreResetCycles)) begin
+        fail("bench released rst_n too soon after a mode pin moved");
+      end
+      if (axi_rst_n_seen === 1'b0 && axi_rst_n !== 1'b0 && test_mode_settled < 2 * AxiResetCycles) begin
+        fail("bench released axi_rst_n too soon after test_mode moved");
+      end
+    end
+    core_reset_edges = (rst_n === 1'b0) ? core_reset_edges + 1 : 0;
+    both_reset_edges = (rst_n === 1'b0 && axi_rst_n === 1'b0) ? both_reset_edges + 1 : 0;
+    mode_pins_sampled = 1'b1;
+    mbist_mode_seen = mbist_mode;
+    test_mode_seen = test_mode;
+    rst_n_seen = rst_n;
+    axi_rst_n_seen = axi_rst_n;
+  end
+
   // Random inputs before and during reset
-  // test_mode and scan_en are random only while both resets are asserted.
+  // The mode pins are random only once their resets are in effect,
+  // test_mode and scan_en only while both resets are asserted.
   bit core_inputs_random = 1'b0;
+  bit mbist_mode_random = 1'b0;
   bit test_inputs_random = 1'b0;
   bit axi_inputs_random = 1'b0;
 
@@ -344,8 +396,10 @@ module cvu_tb;
   end
 
   always @(posedge clk) begin
-    if (core_inputs_random) begin
+    if (mbist_mode_random) begin
       mbist_mode <= 1'($urandom);
+    end
+    if (core_inputs_random) begin
       scan_in <= TopChains'({$urandom, $urandom, $urandom, $urandom, $urandom, $urandom});
     end
   end
@@ -1094,8 +1148,9 @@ module cvu_tb;
   task automatic start_run(input bit mbist);
     rst_n = 1'b0;
     axi_rst_n = 1'b0;
-    mbist_mode = mbist;
-    wait_cycles(2 * CoreResetCycles);
+    wait_cycles(ModePinDelayCycles);
+    mbist_mode <= mbist;
+    wait_cycles(2 * CoreResetCycles - ModePinDelayCycles);
     rst_n <= 1'b1;
     axi_rst_n <= 1'b1;
     wait_cycles(6);
@@ -1418,14 +1473,15 @@ module cvu_tb;
     read_check(AddrCtrl, new_value, RespOkay, "CTRL after the write beside a read");
   endtask
 
-  // Core reset held long enough to see STATUS.CORE_RESET, modes set inside it
+  // Core reset held long enough to see STATUS.CORE_RESET, mode set inside it
   task automatic hold_core_reset(input bit mbist);
     logic [31:0] status;
     int polls;
     @(negedge clk);
     rst_n <= 1'b0;
-    wait_cycles(4);
+    wait_cycles(ModePinDelayCycles);
     mbist_mode <= mbist;
+    wait_cycles(CoreResetCycles);
     polls = 0;
     forever begin
       read_status(status);
@@ -1646,13 +1702,13 @@ module cvu_tb;
     flags = {word2[7:0], word1, word0};
   endtask
 
-  // Back to func through a core reset at its minimum length
+  // Back to func through the shortest core reset that lets mbist_mode fall
   task automatic return_to_func();
     @(negedge clk);
     rst_n <= 1'b0;
-    wait_cycles(4);
+    wait_cycles(ModePinDelayCycles);
     mbist_mode <= 1'b0;
-    wait_cycles(CoreResetCycles - 4);
+    wait_cycles(CoreResetCycles);
     rst_n <= 1'b1;
     wait_core_ready();
   endtask
@@ -1662,6 +1718,10 @@ module cvu_tb;
     longint cycles;
     logic [71:0] flags;
     logic [31:0] status;
+    logic [1:0] response;
+    bit completed;
+    int accepted_starts;
+    longint start;
 
     load_case("post_mbist", 2, 3);
     start_run(1'b1);
@@ -1689,6 +1749,35 @@ module cvu_tb;
         fail($sformatf("STATUS 0x%08h after a core reset %0d cycles after MBIST_START", status, offset));
       end
     end
+
+    // MBIST_START in each cycle after a core reset: refused while the core is
+    // in reset, else a run that nothing left from before the reset ends early
+    accepted_starts = 0;
+    for (int offset = 0; offset < 12; offset++) begin
+      core_reset(CoreResetCycles);
+      wait_cycles(offset);
+      axi_write(AddrCommand, CommandMbistStart, 4'hF, response, completed);
+      if (!completed || (response !== RespOkay && response !== RespSlverr)) begin
+        fail($sformatf("MBIST_START %0d cycles after a core reset answered %s", offset, response_name(response)));
+      end
+      if (response === RespOkay) begin
+        accepted_starts = accepted_starts + 1;
+      end
+      start = cycle;
+      while (cycle - start < EarlyStartCycles) begin
+        read_status(status);
+        if (status[StatusMbistBusy] !== (response === RespOkay) || status[StatusMbistDone] !== 1'b0) begin
+          fail($sformatf("STATUS 0x%08h after MBIST_START %0d cycles after a core reset answered %s",
+                         status, offset, response_name(response)));
+        end
+      end
+    end
+    if (accepted_starts == 0) begin
+      fail("no MBIST_START accepted within 12 cycles of a core reset");
+    end
+    $display("MBIST_START accepted at %0d of 12 offsets after a core reset", accepted_starts);
+    core_reset(CoreResetCycles);
+    wait_core_ready();
 
     // AXI reset in each cycle around the end of a run: no false MBIST_DONE or flag
     for (int offset = -24; offset <= 32; offset += 8) begin
@@ -2106,11 +2195,13 @@ module cvu_tb;
     ingress_queue.delete();
     core_inputs_random = 1'b1;
     axi_inputs_random = with_axi;
-    // The mode pins move only once both resets are in effect
+    // The mode pins move only once the resets are in effect
     wait_cycles(ModePinDelayCycles);
+    mbist_mode_random = 1'b1;
     test_inputs_random = with_axi;
     wait_cycles(cycles);
     core_inputs_random = 1'b0;
+    mbist_mode_random = 1'b0;
     test_inputs_random = 1'b0;
     axi_inputs_random = 1'b0;
     @(negedge clk);

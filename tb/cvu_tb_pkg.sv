@@ -48,6 +48,7 @@ package cvu_tb_pkg;
   // Bench limits
   localparam int MaxTicks = 16;
   localparam int AxiTimeout = 400;
+  localparam int EarlyStartCycles = 100;
 
   // Egress patterns, in cycles
   // A wrong done event is given DoneCrossingCycles to reach STATUS before it
