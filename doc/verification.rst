@@ -17,6 +17,13 @@ output is unknown after reset, that ready and valid stay low in a reset, that
 ingress never takes beats in two consecutive cycles, and that no snapshot beat
 arrives unrequested.
 
+The testbench checks its own stimulus too. Every change of ``mbist_mode``
+comes 8 ``clk`` cycles or more after ``rst_n`` falls, every change of
+``test_mode`` that long after both resets fall, and each reset then stays
+asserted for 16 more ``clk`` cycles. ``scan_en`` is high only with
+``test_mode``. A stimulus outside these windows fails the run, as a copy of
+the testbench that lowered ``mbist_mode`` 4 cycles into the reset did.
+
 .. list-table::
    :header-rows: 1
 
@@ -50,7 +57,9 @@ arrives unrequested.
      -
    * - ``mbist``
      - a March run over all 72 memories, the flags read over AXI4-Lite,
-       resets around the run, then a functional run against the model
+       resets around the run, ``MBIST_START`` in each of the 12 cycles after
+       a core reset (refused, or a run with no early ``MBIST_DONE``), then a
+       functional run against the model
      - ``mbist_cycles`` 5,776 (at most 50,000)
    * - ``mbist_fault``
      - all 72 memories faulty (all 72 flags), then one fault in each tile
@@ -84,16 +93,62 @@ The runs cover 99.8% of the RTL's lines and 99.5% of its branches, against
 RTL too). The mutant check catches 29 of 30 mutants over all modules and 19
 of 20 in control logic, against 26 and 14.
 
-Two mutants survive, and no test at the ports can catch them within the
-rules of Interface:
+Every survivor of the clean run's draws is listed below with its verdict.
+A survivor that a new test catches is named with the run and the check that
+fails on it.
 
-- In the tick control, the clear's bookkeeping may start in ``mbist`` mode
-  when ``!mbist_mode`` is stuck at 0. The clear itself stays off there, the
-  collars give the memories to the March engine in that mode anyway, and
-  ``mbist_mode`` changes only under a core reset, which wipes the difference.
-- In a collar, a read enable stuck at 1 reads the memory in every cycle. Data
-  is used only in the cycle after a real read, which reads the same address
-  either way, so the extra reads land in cycles whose results are discarded.
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Mutant
+     - Verdict
+   * - ``cvu_tile``, control
+     - 103, ``draining`` set again after every cycle of the drain
+       (``cvu_mbist_engine``)
+     - caught by ``mbist`` (``MBIST_START`` after a core reset)
+   * - ``cvu_top``, all
+     - 6, ``mbist_mode`` stuck at 0 in ``!mbist_mode`` where the clear is
+       marked issued (``cvu_tick_control``)
+     - survives, changes no port within Interface
+   * - ``cvu_top``, control
+     - 106, the read enable of memory 1 of tile 3 stuck at 1
+       (``cvu_mbist_collar``)
+     - survives, changes no port within Interface
+
+Mutant 103 keeps the March engine draining once a run or a reset has ended,
+so every tile raises its done a few cycles after the core reset ends,
+without a start. The top ends a run on the cycle in which all eight tiles
+report done, and a start that reaches the top before that cycle is ended
+there at once, with ``MBIST_DONE`` and flags from no run. The ``mbist`` run
+therefore writes ``MBIST_START`` in each of the 12 cycles after a core reset
+and reads ``STATUS`` for 100 cycles after each accepted start. On the mutant
+the first of them fails with ``STATUS`` 0x00000010 (``MBIST_DONE`` without
+``MBIST_BUSY``) right after the start.
+
+Mutant 6 lets the tick control mark the clear issued, and count its 136
+cycles, in ``mbist`` mode as well. We traced every reader. The ``clear``
+pulse itself still needs ``mbist_mode`` low. ``clear_issued`` and the count
+reach only ``clear_busy``, which only holds off a sweep start and a snapshot
+start. In ``mbist`` mode neither can start in either design, because
+``in_ready`` stays low from the reset on, so no tick fills a bank, and
+``COMMAND.SNAPSHOT`` is refused, so no request crosses to the core. The two
+designs differ only while ``mbist_mode`` is high, and Interface lets the pin
+fall only inside a core reset, which resets all three registers before the
+first cycle in ``func``. The testbench now moves ``mbist_mode`` inside that
+window, and no run tells the mutant apart.
+
+Mutant 106 reads memory 1 of tile 3 in every cycle instead of only when its
+lane asks. Its read data goes to three places: the lane's entry register,
+which is used by the update only in the cycle after a read of that memory
+(the update and write enables come from the same issue as the read enable),
+the snapshot register of the tile, which loads only on a snapshot read, and
+the BIST compare, which is enabled only in the cycle after a March read. In
+each of those cycles the mutant performs the same read as the design, at the
+same address and with the same write in the same cycle, so the data are the
+same. The extra reads land in cycles whose data nothing uses. The memory's
+write pins are unchanged, and the stuck-bit fault model of the testbench
+acts on the read address alone, so no fault makes the extra reads visible.
 
 Own checks
 ----------
