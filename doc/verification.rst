@@ -104,7 +104,7 @@ fails on it.
      - Mutant
      - Verdict
    * - ``cvu_tile``, control
-     - 103, ``draining`` set again after every cycle of the drain
+     - 103, ``draining`` held high whenever the engine is not running
        (``cvu_mbist_engine``)
      - caught by ``mbist`` (``MBIST_START`` after a core reset)
    * - ``cvu_top``, all
