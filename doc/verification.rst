@@ -17,6 +17,13 @@ output is unknown after reset, that ready and valid stay low in a reset, that
 ingress never takes beats in two consecutive cycles, and that no snapshot beat
 arrives unrequested.
 
+The testbench checks its own stimulus too. Every change of ``mbist_mode``
+comes 8 ``clk`` cycles or more after ``rst_n`` falls, every change of
+``test_mode`` that long after both resets fall, and each reset then stays
+asserted for 16 more ``clk`` cycles. ``scan_en`` is high only with
+``test_mode``. A stimulus outside these windows fails the run, as a copy of
+the testbench that lowered ``mbist_mode`` 4 cycles into the reset did.
+
 .. list-table::
    :header-rows: 1
 
@@ -50,7 +57,9 @@ arrives unrequested.
      -
    * - ``mbist``
      - a March run over all 72 memories, the flags read over AXI4-Lite,
-       resets around the run, then a functional run against the model
+       resets around the run, ``MBIST_START`` in each of the 12 cycles after
+       a core reset (refused, or a run with no early ``MBIST_DONE``), then a
+       functional run against the model
      - ``mbist_cycles`` 5,776 (at most 50,000)
    * - ``mbist_fault``
      - all 72 memories faulty (all 72 flags), then one fault in each tile
@@ -85,27 +94,95 @@ The runs cover 99.8% of the RTL's lines and 99.5% of its branches, against
 RTL too). The mutant check catches 29 of 30 mutants over all modules and 19
 of 20 in control logic, against 26 and 14.
 
-The mutants below survive, and no test at the ports can catch them within the
-rules of Interface:
+Every survivor of the mutant draws of release 1.0's clean run is listed
+below with its verdict. A survivor that a new test catches is named with the
+run that fails on it. Three change no port in any cycle within the rules of
+Interface, and they stay in the draws as survivors.
 
-- In the tick control, the clear's bookkeeping may start in ``mbist`` mode
-  when ``!mbist_mode`` is stuck at 0. The clear itself stays off there, the
-  collars give the memories to the March engine in that mode anyway, and
-  ``mbist_mode`` changes only under a core reset, which wipes the difference.
-- In a collar, a read enable stuck at 1 reads the memory in every cycle. Data
-  is used only in the cycle after a real read, which reads the same address
-  either way, so the extra reads land in cycles whose results are discarded.
-- In the tile's draw, bit 2 of a lane's stage 0 word (``stage0_word``,
-  lane 1) inverted moves every access of that lane from word ``a`` to word
-  ``a`` xor 4. The register feeds only the read address of the lane's two
-  memories and, through the later stages, their write address, so reads and
-  updates move together. The clear takes its word from the tile's own
-  counter and writes zeros to all 128 words, and the top starts no sweep or
-  snapshot until it has ended, so from then on the mutant holds at word
-  ``a`` xor 4 what the design holds at word ``a`` and every read returns the
-  same data. The March engine drives the memories with its own addresses
-  and writes before it reads. ``make check-lane-swap`` proves this for one
-  lane with its two memories, from a reset and a clear, by induction.
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Mutant
+     - Verdict
+   * - ``cvu_tile``, all
+     - 11, bit 2 of lane 1's ``stage0_word`` inverted (``cvu_lane``)
+     - survives, changes no port; proved for one lane with its memories
+   * - ``cvu_tile``, all
+     - 14, bit 8 of ``product[15:0] - entry[15:0]`` inverted in the
+       dithered sum (``cvu_lane``)
+     - caught by ``extremes`` (case ``k14``)
+   * - ``cvu_tile``, all
+     - 16, ``entry[14]`` stuck at 1 in ``product[15:0] - entry[15:0]``
+       (``cvu_lane``)
+     - caught by ``extremes`` (case ``k14``)
+   * - ``cvu_tile``, control
+     - 103, ``draining`` held high whenever the engine is not running
+       (``cvu_mbist_engine``)
+     - caught by ``mbist`` (``MBIST_START`` after a core reset)
+   * - ``cvu_top``, all
+     - 6, ``mbist_mode`` stuck at 0 in ``!mbist_mode`` where the clear is
+       marked issued (``cvu_tick_control``)
+     - survives, changes no port within Interface (traced)
+   * - ``cvu_top``, control
+     - 106, the read enable of memory 1 of tile 3 stuck at 1
+       (``cvu_mbist_collar``)
+     - survives, changes no port within Interface (traced)
+
+Mutants 14 and 16 change the rounding carry of the dithered update for
+``k`` of 8 to 15 (14) and of 14 and 15 (16). The ``k15`` case selected both,
+but its delta clamps to 1.0 on every tick, so its snapshot shows only
+``delta * mu`` and hides every entry's rounding. The case ``k14`` has returns
+at a tenth of the workload's volatilities, so delta falls to 0.007 and then
+0.045 within three ticks, and its snapshot after tick 3 shows the entries.
+Both mutants fail ``extremes`` there, on ``DELTA`` or on the snapshot.
+
+Bit 2 of a lane's stage 0 word inverted (mutant 11) moves every access of
+that lane from word ``a`` to word ``a`` xor 4. The register feeds only the
+read address of the lane's two memories and, through the later stages,
+their write address, so reads and updates move together. The clear takes its
+word from the tile's own counter and writes zeros to all 128 words, and the
+top starts no sweep or snapshot until it has ended, so from then on the
+mutant holds at word ``a`` xor 4 what the design holds at word ``a`` and
+every read returns the same data. The March engine drives the memories with
+its own addresses and writes before it reads. ``make check-lane-swap``
+proves this for one lane with its two memories, from a reset and a clear,
+by induction. A bounded run that would show its invariants reachable after a
+real clear (145 steps) was not finished.
+
+Mutant 103 keeps the March engine draining once a run or a reset has ended,
+so every tile raises its done a few cycles after the core reset ends,
+without a start. The top ends a run on the cycle in which all eight tiles
+report done, and a start that reaches the top before that cycle is ended
+there at once, with ``MBIST_DONE`` and flags from no run. The ``mbist`` run
+therefore writes ``MBIST_START`` in each of the 12 cycles after a core reset
+and reads ``STATUS`` for 100 cycles after each accepted start. On the mutant
+the first of them fails with ``STATUS`` 0x00000010 (``MBIST_DONE`` without
+``MBIST_BUSY``) right after the start.
+
+Mutant 6 lets the tick control mark the clear issued, and count its 136
+cycles, in ``mbist`` mode as well. We traced every reader. The ``clear``
+pulse itself still needs ``mbist_mode`` low. ``clear_issued`` and the count
+reach only ``clear_busy``, which only holds off a sweep start and a snapshot
+start. In ``mbist`` mode neither can start in either design, because
+``in_ready`` stays low from the reset on, so no tick fills a bank, and
+``COMMAND.SNAPSHOT`` is refused, so no request crosses to the core. The two
+designs differ only while ``mbist_mode`` is high, and Interface lets the pin
+fall only inside a core reset, which resets all three registers before the
+first cycle in ``func``. The testbench now moves ``mbist_mode`` inside that
+window, and no run tells the mutant apart.
+
+Mutant 106 reads memory 1 of tile 3 in every cycle instead of only when its
+lane asks. Its read data goes to three places: the lane's entry register,
+which is used by the update only in the cycle after a read of that memory
+(the update and write enables come from the same issue as the read enable),
+the snapshot register of the tile, which loads only on a snapshot read, and
+the BIST compare, which is enabled only in the cycle after a March read. In
+each of those cycles the mutant performs the same read as the design, at the
+same address and with the same write in the same cycle, so the data are the
+same. The extra reads land in cycles whose data nothing uses. The memory's
+write pins are unchanged, and the stuck-bit fault model of the testbench
+acts on the read address alone, so no fault makes the extra reads visible.
 
 Own checks
 ----------
