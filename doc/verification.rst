@@ -217,6 +217,9 @@ out of the repository:
        pin left unconnected
    * - equivalence in the flow
      - a gate changed in the placed netlist
+   * - the testbench's own mode-pin stimulus within Interface
+     - a copy of the testbench that lowers ``mbist_mode`` 4 cycles into a
+       core reset (``mbist`` and ``mbist_fault`` fail on it)
    * - lane word swap proof
      - a lane copy that inverts bit 2 of the read address but not of the
        write address, and one whose ``read_entry`` depends on ``stage0_word``
