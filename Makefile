@@ -168,3 +168,4 @@ clean-level:
 include checks/checks.mk
 include checks/gatelevel.mk
 include checks/flat.mk
+include checks/grade.mk
