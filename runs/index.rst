@@ -151,3 +151,13 @@ files rest on their typical-only abstract models and are estimates.
      - 0 (checker and router)
      - tile 3,518, top 4,759
      - `013 <013-release.rst>`_
+   * - 015
+     - both
+     - release 1.0's layouts timed at 0.909 ns (no new layout)
+     - tile -76.5, top -84.8, flat -90.7
+     - tile -9,319, top -13,696, flat -82,795
+     - tile +10.5, top +17.1, flat +10.5
+     - n/a
+     - n/a
+     - tile 3,518, top 4,759
+     - `015 <015-grade-paths.rst>`_
