@@ -769,3 +769,384 @@ Budgets to watch
    * - IR drop
      - 0.5% tile, 2.5% top
      - memory power and the bump pitch
+
+Speed grade 1.1 GHz
+-------------------
+
+The grade is the same block closed at a core clock of 0.909 ns, on one layout
+that also signs off at 1.0 GHz. The ports, the registers, the cycles seen at
+the ports and the port budgets stay as above, and so do the outlines (tile
+132.408 x 88.29 um, top 595.08 x 214.92 um) and the pins. Its sign-off
+configurations are ``cvu_tile_1g1`` and ``cvu_top_1g1``, with the modes,
+clocks and port prefixes of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Grade
+   * - ``clk`` in ``func`` and ``mbist``
+     - 909 ps
+   * - ``axi_clk``
+     - ``clk`` divided by two, 1,818 ps, synchronous
+   * - Scan shift
+     - 10 ns, unchanged
+   * - Uncertainty, derates
+     - 30 ps setup on ``clk``, 60 ps on ``axi_clk``, 8 ps hold, 5% OCV,
+       hold also at FF
+   * - Port budgets
+     - 450 ps ingress, 500 ps egress, 900 ps AXI4-Lite, both ways
+   * - SLVT share
+     - at most 32% at each level
+   * - Scan chains
+     - at most 300 flops, within one level
+   * - Static IR drop
+     - 0.5% tile, 2.5% top, with a 128x64 memory at 2.2 mW and a 64x64 at
+       1.1 mW
+
+The grade's constraints are not written by hand. ``scripts/grade_sdc.py``
+writes them from the committed ones with the period and what follows from it
+as the only change: the clock, the reset bounds of one period (909 and
+1,818 ps), the top's chain ends in the functional modes (a fifth of the
+period, 181.8 ps) and the cycles of ``scan_en`` in the layout variants (11 of
+``clk`` in a 10 ns shift period). It stops on any figure that it does not
+know. The tile's port budgets are measured delays of the routed top, so they
+are kept until they are measured again on the grade's top.
+
+Stage budget
+~~~~~~~~~~~~
+
+A stage at 0.909 ns has 909 ps less 30 ps of uncertainty and about 10 ps of
+early derate on the capturing tree, which is ``(879 - 10) / 1.05 = 828`` ps
+for logic, wire and setup before derating, against 914 ps at 1.0 GHz. Release
+1.0 timed at 0.909 ns (run record 015) misses by up to 76.5 ps in the tile,
+84.8 ps at the top and 90.7 ps flat, in twelve classes of path. Hold after
+routing is met at FF in every mode. The changes below are designed from those
+classes. Each names the figure that it must reach at placement, in the flow's
+own timing with ideal clocks at the slow corner, so that the clock tree and
+routing, which took 30 to 70 ps from these paths in release 1.0, still leave
+positive slack.
+
+Cycles at the ports
+~~~~~~~~~~~~~~~~~~~
+
+No change below moves an event at a port. The new register stages lengthen
+internal latencies only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Grade
+     - Bound
+   * - Tick
+     - 512 cycles
+     - 512 cycles
+     - 512
+   * - Snapshot, first to last beat
+     - 4,096 cycles
+     - 4,096 cycles
+     - 4,096
+   * - Read address to write of the same entry
+     - 5 cycles
+     - 6 cycles
+     - 6
+   * - delta ready after the top's sweep ends
+     - 26 cycles
+     - 32 cycles (planned)
+     - none of its own
+   * - First beat after the end of the sweep in progress
+     - 60 cycles
+     - 67 cycles (planned)
+     - 96 (Interface)
+   * - Memory clear after a core reset
+     - 131 cycles
+     - 131 cycles, since the clear enters at the write stage
+     - 136 (``TileClearCycles``)
+   * - March run
+     - 5,776 cycles
+     - 5,776 cycles
+     - 50,000
+
+Tile: multipliers and squarers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane has three 16 x 16 multipliers (``u_product``, ``u_deviation_square``,
+``u_entry_square``) in two stages, three 16-bit slices and then their weighted
+sum. Both stages miss, by up to 76.5 ps. Synthesis builds a carry network only
+as wide as the clock asks, and at 1.0 ns it built the weighted sum as a chain
+of 15 FAx1 and 5 MAJx2 cells. Synthesis at 909 ps alone meets these paths by
+2.3 ps in its estimate, which layout would not keep. So ``cvu_multiplier``
+gets a third stage: stage 1 keeps the three slice products, stage 2 adds the
+low and middle slices (28 bits) and registers that sum beside the high slice,
+and stage 3 adds the two. Each stage then holds one two-input add of at most
+32 bits, about 350 ps in a chain and under 250 ps with the wide network that
+synthesis builds at this clock, which leaves at least 450 ps of the 828.
+
+The product feeds stage 2 of the loop, so the lane's read request passes one
+more register before the memory read address. The x buffer read and the
+multiply still run ahead of the loop, whose length does not change. The sums
+see their squares one cycle later, and ``square_update`` and
+``square_diagonal`` get one more stage each.
+
+The squarer of ``C_new`` reads ``write_entry``, the stage 4 register in the
+lane channel, whose outputs also drive the memory's write data. The hold
+buffers that the memory inputs need sit on that shared net (106 ps before the
+squarer's first gate). The squarer gets its own register, ``square_entry``,
+loaded with ``updated[31:16]`` in the same cycle as ``write_entry`` and placed
+below the memory row beside the squarer, so no hold buffer lies on its path.
+
+At placement, every path into and out of the multipliers must have at least
++60 ps. The change adds about 450 flops a tile (12 multipliers of about 32
+flops, 64 for ``square_entry``, the stage counters).
+
+Tile: read-modify-write loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The loop takes its sixth stage, which release 1.0 held in reserve. Stage 3
+misses by 51.6 ps because it holds both the 4-bit shift of ``d`` (about
+450 ps) and the 32-bit add (about 350 ps) and ends in the lane channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+     - Ends in
+     - Placed in
+   * - 0
+     - read address and enable through the collar mux
+     - memory read port
+     - lane channel
+   * - 1
+     - memory read, half select
+     - read register
+     - lane channel
+   * - 2
+     - ``d = p - C``, 33 bits, and the dither carry
+     - ``d`` register
+     - below the memory row
+   * - 3
+     - ``d >>> k``, 33 bits
+     - shifted register
+     - below the memory row
+   * - 4
+     - ``C + (d >>> k)`` with the carry
+     - write data register
+     - lane channel
+   * - 5
+     - write data, address and half mask through the collar mux
+     - memory write port
+     - lane channel
+
+An entry is read in cycle ``t`` and written in cycle ``t + 5``. Two entries
+share a word only when their column groups differ in bit 0 alone, and they are
+read in consecutive cycles. The entry read in cycle ``t + 5`` is five groups
+further on, in another word, or in the next row, whose word differs in
+``i_local``, so a word is still never read in the cycle that it is written.
+Its two halves are still written in consecutive cycles with complementary
+masks. A clear writes outside sweeps, and the March engine has its own path
+through the collars, so neither is affected. The new stage's valid bit is
+reset like the others, and its data flops, like those of the other stages,
+need none, because the valid bits gate every write.
+
+Stage 2 keeps the subtract from the read register in the channel to the ``d``
+register below the row (-43.5 ps in release 1.0). It has no spare stage left,
+so it relies on the adder structure that synthesis builds at 909 ps and on
+placement: the ``d`` register of each lane within 35 um of its read
+registers. At placement, stages 2 to 4 must each have at least +80 ps.
+
+Tile: sums
+~~~~~~~~~~
+
+The 48-bit accumulators ``deviation_sum`` and ``offdiagonal_sum`` and the
+36-bit ``trace_sum`` miss by up to 68.8 ps, and the pair sums by 33.6 ps. Each
+accumulator becomes two halves of 24 and 18 bits with the carry of the lower
+half registered and added to the upper half one cycle later. After the last
+add of a sweep one more cycle resolves the last carry, so ``sum_valid`` comes
+one cycle later. The pair and total adds stay as they are and take the wider
+networks of synthesis at 909 ps. At placement, every sum path must have at
+least +60 ps.
+
+Top: egress and ``out_ready``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``out_ready`` misses by 77.3 ps at the top and 90.7 ps flat. Its delay
+counts from the mean clock arrival (509 ps at the top, 523 ps flat) while the
+egress registers are clocked at 439 ps, and the input passes a hold cell and
+an input buffer of a hold cell type (89 ps), and then 290 um of rebuffered wire
+west to ``snapshot_done_toggle``, which the placer put in the middle of the
+strip beside the AXI slave that reads it. The RTL of the output stage already lets
+``out_ready`` reach four flops only (``read_select``, ``out_valid``,
+``out_full``, ``snapshot_done_toggle``), through an AND and a choice. Those
+four flops, with the two output registers and the input buffer, are placed in
+a region within 10 um of the ``out_ready`` pin at the east edge, so the path is
+the pin, one plain buffer and at most three gates. The toggle's output then
+crosses the strip to the AXI slave as a crossing into ``axi_clk``, which has
+about 700 ps for it. The egress output stage
+stays on its early branch of the tree (about 440 ps), because the outputs keep
+only +48.3 ps (``out_last``) at 0.909 ns and would lose what a later clock
+gives the input. Without the hold cells the hold of these four endpoints at FF
+drops from +56.4 ps by their delay at FF, about 45 ps by estimate. It must
+stay at least +5 ps, or the input gets a plain buffer of the missing delay ahead of the
+gates instead of a hold cell.
+
+The read pointer is decoded into an 18-way head select of 129 bits
+(-58.2 ps), and the FIFO count reaches the credits through a compare (-50.3 ps).
+The read pointer becomes one-hot, in four copies, one for each 32-bit quarter
+of the head select, and two flags, ``fifo_nonempty`` and ``credits_left``, are
+kept as registers computed from the next state, so that ``pop`` and ``issue``
+depend on flops alone.
+
+At placement, ``out_ready`` must have at least +200 ps (ideal clocks, so the
+mean-arrival offset of about 70 ps is not yet in it), with no hold cell on
+the input, and the egress control paths at least +80 ps.
+
+Top: scalers, reduction and divide
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A scaler computes a 32 x 16 product in one stage and misses by 74.4 ps at
+the top. It gets a third stage: two 32 x 8 products, their sum, and then the
+addend and rounding. ``ScalerStages`` goes from 3 to 4, the snapshot round
+trip from 16 to 17 cycles, and ``EgressDepth``, which is derived from it, from
+18 to 19 beats, so the stream keeps one beat a cycle. The first beat leaves
+one cycle later.
+
+The sum reduction misses by 58.5 ps from the column registers of column 3 to
+the pair sums at the east end, and the divide by 31.5 ps on the product of
+delta and mu. The row chains' sums get a landing register next to the
+reduction, as the snapshot beats already have, and the product of the divide
+is split into two stages like the scalers'. Each adds one cycle to delta.
+
+At placement, the scalers, the reduction and the divide must each have at
+least +60 ps.
+
+Top: crossings into the AXI domain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The AXI side takes the core's synchronised reset directly, so that it sees a
+reset at the same edge as the toggles that the reset changes. That path reaches
+105 AXI registers and misses by 84.8 ps, and the AXI command decode into the
+fail copies by 30.9 ps in ``mbist``. Neither is long in logic: each is a
+crossing into ``axi_clk`` with 88 ps of hold uncertainty, so the hold repair
+put 500 ps and 320 ps of hold cells into them, on the trunk and at the
+leaves, and the AXI registers keep about 60 ps of hold at FF. The two trees
+start at different ports, so the derates act on both whole trees (about
+50 ps together) and nothing is given back.
+
+The fix is in the tree, not in the RTL, so that the order of the reset and the
+toggles stays as specified. The chain of delay buffers at the root of the AXI
+tree is shortened so that the AXI registers are clocked 90 ps before the core
+registers at the crossings, at both corners (about 75 ps at slow and 105 ps
+at fast, since the chain scales more weakly than the core tree). Hold into
+the AXI domain is then covered by the skew, and those paths need no hold cell.
+Setup into the AXI domain has 909 - 60 - 36 - 75 - 50 = 688 ps for a path
+of about 300 ps. The crossings the other way, into ``clk`` (the request
+toggles, ``CTRL.K`` and the AXI reset level, about ten registers), gain the
+same skew for setup and need about 115 ps of data path at FF for hold, which
+the repair adds there with 400 ps of setup to spare. The AXI ports count from
+the AXI registers' own mean arrival, so their budgets do not move. At
+placement, no crossing may hold a hold cell, and after the tree every crossing
+into ``axi_clk`` must have at least +150 ps of setup at slow and +10 ps of
+hold at FF.
+
+Top clock tree
+~~~~~~~~~~~~~~
+
+The core tree reaches the top's registers at 294 to 551 ps at the slow corner
+(median 509 ps). The strip's column registers are balanced against the tiles'
+insertion delay and stay so: every tile register within 20 ps of its strip
+registers at both corners. The east end is the problem. In the scalers,
+launch and capture share only the first two buffers of the tree (about
+100 ps, 13.5 ps given back), so the derates take about 34 ps of the rest, and
+``local_factor`` at 510 ps launches into ``product`` at 436 ps. The column
+registers (509 ps) also launch into the reduction at 444 ps, and the FIFO
+(520 ps) into the output registers at 441 ps.
+
+The egress, scalers, reduction and divide get a branch of their own: one clock
+buffer in the middle of the east end, placed before the tree is built, drives
+all their registers, and the tree builder builds a local tree below it. The
+buffer hangs on the trunk so that the branch's registers are clocked at the
+column registers' mean arrival, except the egress output stage, which keeps
+its earlier branch (see above). The tree builder uses no HB cell as a clock
+buffer (release 1.0 has an HB3xp67 of 77.5 ps as a branch delay). After the
+tree, paths within the east branch must share at least 80% of their insertion
+delay, its registers must lie within 20 ps of each other, and its launch at the
+column registers' mean.
+
+Repair settings
+~~~~~~~~~~~~~~~
+
+Hold cells cost the grade more than any single path: 500 ps on the core reset
+crossing, 320 ps on the AXI command, 89 ps on ``out_ready`` and 106 ps before
+the squarers, all placed while setup still had room at 1.0 GHz. The grade's
+repairs keep hold cells off setup-critical inputs:
+
+- hold repair after the tree and in the route ECO keeps a setup margin of
+  30 ps (``repair_timing -hold -setup_margin 30``), so it never spends setup
+  slack below that;
+- a net whose loads are both hold-critical and setup-critical is split in the
+  RTL or by placement (``square_entry`` above), and hold cells go on the
+  hold-critical branch only;
+- port input buffers are plain buffers, never cells of the hold cell family,
+  and ``out_ready`` gets no hold cell;
+- setup repair keeps its margins of release 1.0 (15 ps at the top and 5 ps in
+  the tile in the route ECO).
+
+SLVT stays at most 32% of the cells. Release 1.0 has 6.6% in the tile and 7.2%
+at the top, and we plan for at most 20%.
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+The top's shares at the tile pins are measured delays of the routed top plus
+a margin, so the period does not change them, but the tile's part does. With
+release 1.0's shares, the tile keeps 129 ps for ``sum_valid`` (top share
+750 ps) and 169 ps for ``scan_in`` (710 ps). In the functional modes the
+chain ends miss by up to 39.1 ps in the tile, where three hold buffers stand
+between ``scan_in`` and the first flop. On the grade's routed top the budgets
+are measured again at both corners over all eight tiles, and each maximum is
+the worst measured delay plus 50 ps instead of 100 ps, with at least 150 ps
+left to the tile. The two valid outputs are the exception: their top paths
+take 675 and 712 ps, so the tile keeps what is left, about 120 ps, as it does
+now (the routed tile of release 1.0 meets ``sum_valid`` within 129 ps at
+0.909 ns). The top's chain ends in the functional modes count from
+181.8 ps outside the block instead of 200 ps, so their measured delays fall by
+about 18 ps.
+
+Crosstalk on the nets over the tiles
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 turns off the router's crosstalk buffering before the top's global
+route, because it took 16,000 buffers. No sign-off limit asks for it, but that
+is no evidence that crosstalk is small, so we measured it on the routed top
+(run record 015). Of the 3,212 nets that enter the tiles' outline, coupling is
+a median 39.7% of a net's capacitance (64.6% at the 90th percentile), and on
+the 376 nets on M6 and M7 over the tiles a median 16.7%, up to 76.9%. With every
+coupling capacitance doubled, the paths through the tile pins go from +21.4 ps
+to -119.9 ps at 0.909 ns. That bound is pessimistic, but it is too large to
+dismiss, so the grade restores the repair on the nets over the tiles.
+
+To keep the repair's buffers few, the row chains' wires in the M6 bands get a
+spacing of one free track on one side, longest nets first, as far as the
+band's 453 tracks allow beside the 262 bits (191 spare tracks). The repair runs
+with the rest of the hook's settings of release 1.0. The global route must end
+with no overflow and the repair must add at most 3,000 buffers. On the grade's
+routed top, ``make grade-coupling`` must then give, through the tile pins, at
+least 0 ps of setup at slow with coupling doubled and at least 0 ps of hold at
+FF with coupling removed. If the repair overflows again, the fallback is a
+shield track between the band's chain wires, and that figure still applies.
+
+Power, scan and area
+~~~~~~~~~~~~~~~~~~~~
+
+The memories count at 2.2 and 1.1 mW and the logic's power grows with the
+clock, about 10% in all. Release 1.0 reads 0.35% in the tile and 0.33% at the
+top, so about 0.39% and 0.37% are expected against 0.5% and 2.5%, on the same
+grids, and these remain estimates on the abstract memory models. The tile
+gains about 650 flops (4,015 to about 4,670, 234 a chain in 20 chains) and the
+top about 700 (5,973 to about 6,670, within its 24 core and 2 AXI chains of
+300). The tile's cell area grows by about 5% (synthesis at 909 ps alone adds
+1.1%), which raises its utilisation from 54.3% to about 56% in the same
+outline.
