@@ -229,6 +229,32 @@ The flat sessions add no class of their own. Each flat class is a tile or top
 class, and the flat ``out_ready`` path is 13.4 ps worse than the top's
 because the flat mean clock arrival also counts the tiles' registers.
 
+Five classes were expected from the paths of release 1.0 at 1.0 GHz, and
+this is what 0.909 ns shows of each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Expected
+     - At 0.909 ns
+   * - ``out_ready`` to ``u_egress.snapshot_done_toggle``
+     - confirmed, -77.3 ps at the top and -90.7 ps flat, with the same cells.
+       The toggle also stands 290 um from the pin.
+   * - ``u_core_reset_sync`` to ``s_axi_rdata[20]`` and ``fail_copy``
+     - confirmed, -84.8 ps on 105 endpoints. The cause is 500 ps of hold cells
+       on a crossing into ``axi_clk``.
+   * - the scalers' multipliers
+     - confirmed, -74.4 ps on 126 endpoints
+   * - ``u_product`` and ``u_entry_square`` sums
+     - confirmed and wider: ``u_deviation_square`` too, the partial
+       products as well as the sums (201 endpoints a tile), and 106 ps of
+       hold buffers ahead of ``u_entry_square``
+   * - top tree of 440 to 520 ps, sharing about 100 ps
+     - confirmed for the scalers (13.5 ps given back). For the reduction, the
+       egress and the divide the shared part is longer (about 50 ps given
+       back), and the loss is a launch 65 to 80 ps later than the capture.
+       The top's registers span 294 to 551 ps.
+
 ``out_ready``
 ~~~~~~~~~~~~~
 
