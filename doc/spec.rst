@@ -823,15 +823,16 @@ for logic, wire and setup before derating, against 914 ps at 1.0 GHz. Release
 84.8 ps at the top and 90.7 ps flat, in twelve classes of path. Hold after
 routing is met at FF in every mode. The changes below are designed from those
 classes. Each names the figure that it must reach at placement, in the flow's
-own timing with ideal clocks at the slow corner, so that the clock tree and
-routing, which took 30 to 70 ps from these paths in release 1.0, still leave
-positive slack.
+own timing with ideal clocks at the slow corner, so that slack is left after
+the clock tree, whose derates and skew cost the top's paths 30 to 80 ps in
+release 1.0 (run record 015), and after routing.
 
 Cycles at the ports
 ~~~~~~~~~~~~~~~~~~~
 
-No change below moves an event at a port. The new register stages lengthen
-internal latencies only:
+The tick, the snapshot stream and the March run keep their cycles. The new
+register stages lengthen internal latencies, and the one that reaches a port,
+the first beat of a snapshot, stays within its bound in Interface:
 
 .. list-table::
    :header-rows: 1
