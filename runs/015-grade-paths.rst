@@ -49,9 +49,13 @@ budget of 455 ps). These lines differ:
      - 1000 and 2000
      - 909 and 1818
 
-The multicycle counts are the whole cycles of each clock in the 10 ns shift
-period (11 of ``clk``, 5 of ``axi_clk``, which stays). The shift constraints
-are unchanged. The uncertainties, derates, loads and the ports' 450, 500 and
+The multicycle counts are the cycles of each clock in the 10 ns shift period,
+rounded down so that ``scan_en`` never gets more than its 10 ns: 11 of
+``clk`` (11.001) and 5 of ``axi_clk`` (5.5), which stays. No other figure is
+rounded. A period whose figures do not come out in whole tenths of a ps stops
+the script, as 909.09 ps did. The script was made to round down explicitly and
+to stop on such a period after the sessions below were run. It writes the same
+lines at 909 ps, so the sessions stand. The shift constraints are unchanged. The uncertainties, derates, loads and the ports' 450, 500 and
 900 ps are kept. The tile's port budgets are kept as well, because they are
 the top's measured delays with a margin, not shares of the period (Integration
 notes, Tile port budgets). So at 909 ps the tile's own part of each boundary

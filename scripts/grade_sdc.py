@@ -23,17 +23,29 @@ class UnknownFigure(Exception):
 
 def ps(value):
     text = f"{value:.1f}"
+    if abs(float(text) - value) > 1e-6:
+        raise UnknownFigure(f"{value:g} ps does not fit the constraints' 0.1 ps without rounding")
     return text[:-2] if text.endswith(".0") else text
+
+
+# The shift period rarely holds a whole number of cycles (11.001 of clk and 5.5 of
+# axi_clk at 909 ps). The count is rounded down, so that scan_en is never given
+# more time than the 10 ns between its changes. This is the only rounding.
+def whole_cycles(period):
+    return math.floor(SHIFT / period + 1e-9)
 
 
 def figures(core):
     axi = 2 * core
-    return {
+    result = {
         "core": core,
         "axi": axi,
         "fifth": core / 5,
-        "cycles": {"clk": int(SHIFT // core), "axi_clk": int(SHIFT // axi)},
+        "cycles": {"clk": whole_cycles(core), "axi_clk": whole_cycles(axi)},
     }
+    for name in ("core", "axi", "fifth"):
+        ps(result[name])
+    return result
 
 
 class Rule:
@@ -177,8 +189,11 @@ def main():
     parser.add_argument("--root", type=Path, default=Path("."))
     arguments = parser.parse_args()
 
-    old = figures(SOURCE_CORE)
-    new = figures(arguments.period)
+    try:
+        old = figures(SOURCE_CORE)
+        new = figures(arguments.period)
+    except UnknownFigure as fault:
+        raise SystemExit(f"grade_sdc: period {arguments.period:g} ps: {fault}")
     listing = []
     for level in LEVELS:
         for mode in MODES:
