@@ -808,9 +808,12 @@ The grade's constraints are not written by hand. ``scripts/grade_sdc.py``
 writes them from the committed ones with the period and what follows from it
 as the only change: the clock, the reset bounds of one period (909 and
 1,818 ps), the top's chain ends in the functional modes (a fifth of the
-period, 181.8 ps) and the cycles of ``scan_en`` in the layout variants (11 of
-``clk`` in a 10 ns shift period). It stops on any figure that it does not
-know. The tile's port budgets are measured delays of the routed top, so they
+period, 181.8 ps) and the cycles of ``scan_en`` in the layout variants. Those
+are the cycles of each clock in the 10 ns shift period, rounded down so that
+``scan_en`` never gets more than its 10 ns: 11 of ``clk`` and 5 of
+``axi_clk``, where 10 / 1.818 gives 5.5. Nothing else is rounded, and the
+script stops on any figure that it does not know or that would need rounding.
+The tile's port budgets are measured delays of the routed top, so they
 are kept until they are measured again on the grade's top.
 
 Stage budget
@@ -832,7 +835,11 @@ Cycles at the ports
 
 The tick, the snapshot stream and the March run keep their cycles. The new
 register stages lengthen internal latencies, and the one that reaches a port,
-the first beat of a snapshot, stays within its bound in Interface:
+the first beat of a snapshot, stays within its bound in Interface. delta gains
+four cycles (the loop's sixth stage, the sums' carry, the reduction's landing
+register and the divide's split product) and the first beat one more for the
+scalers' added stage. The multipliers keep their two stages, so the read
+requests and the squares add nothing:
 
 .. list-table::
    :header-rows: 1
@@ -855,11 +862,11 @@ the first beat of a snapshot, stays within its bound in Interface:
      - 6
    * - delta ready after the top's sweep ends
      - 26 cycles
-     - 32 cycles (planned)
+     - 30 cycles (planned)
      - none of its own
    * - First beat after the end of the sweep in progress
      - 60 cycles
-     - 67 cycles (planned)
+     - 65 cycles (planned)
      - 96 (Interface)
    * - Memory clear after a core reset
      - 131 cycles
@@ -874,22 +881,37 @@ Tile: multipliers and squarers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each lane has three 16 x 16 multipliers (``u_product``, ``u_deviation_square``,
-``u_entry_square``) in two stages, three 16-bit slices and then their weighted
-sum. Both stages miss, by up to 76.5 ps. Synthesis builds a carry network only
-as wide as the clock asks, and at 1.0 ns it built the weighted sum as a chain
-of 15 FAx1 and 5 MAJx2 cells. Synthesis at 909 ps alone meets these paths by
-2.3 ps in its estimate, which layout would not keep. So ``cvu_multiplier``
-gets a third stage: stage 1 keeps the three slice products, stage 2 adds the
-low and middle slices (28 bits) and registers that sum beside the high slice,
-and stage 3 adds the two. Each stage then holds one two-input add of at most
-32 bits, about 350 ps in a chain and under 250 ps with the wide network that
-synthesis builds at this clock, which leaves at least 450 ps of the 828.
+``u_entry_square``) in two stages, three slice products (16 x 6, 16 x 5 and
+16 x 5) and then their weighted sum. Both stages miss. The weighted sum misses
+by up to 76.5 ps, and the slice products by 63.4 ps in ``u_product``,
+66.7 ps in ``u_deviation_square`` and 76.3 ps in ``u_entry_square``, whose
+hold buffers are dealt with below. Each slice ends in its own carry-propagate
+add, and synthesis at 1.0 ns built those adds and the weighted sum as chains
+(15 FAx1 and 5 MAJx2 cells in the worst). Synthesis at 909 ps alone meets
+these paths by 2.3 ps in its estimate, which layout would not keep.
 
-The product feeds stage 2 of the loop, so the lane's read request passes one
-more register before the memory read address. The x buffer read and the
-multiply still run ahead of the loop, whose length does not change. The sums
-see their squares one cycle later, and ``square_update`` and
-``square_diagonal`` get one more stage each.
+So ``cvu_multiplier`` keeps two stages and puts all of its carry-propagate
+work into the second. Stage 1 forms the partial products of the signed
+array (Baugh-Wooley, 16 rows and a constant) and reduces them with full adders
+in six levels to two rows, a sum and a carry, which are registered. Stage 2
+adds the two rows in one 32-bit add. Stage 1 then holds an AND and six full
+adders, about 330 ps, and stage 2 one two-input add, under 250 ps with the
+carry network that synthesis builds at this clock. Each leaves about 500 ps of
+the 828 for the flop, its setup and the wire. The two rows take at most 63
+flops, against 66 for the three slice products.
+
+The latency does not change, so ``p`` still meets ``C`` in stage 2 of the loop
+and the lane's read requests keep their registers. The x buffer read and the
+multiply run ahead of the loop as before. A third stage in the multiplier would
+instead need one more register on the read request and one more cycle for the
+squares.
+
+The loop's sixth stage (below) puts the new entry one cycle after the
+deviation: ``stage4_deviation`` is still loaded at the end of stage 3, but
+``write_entry`` now at the end of stage 4. ``square_update`` and
+``square_diagonal`` keep following the write stage for the entry square, and
+the deviation square gets two valid flops of its own, taken from stage 3's
+valid.
 
 The squarer of ``C_new`` reads ``write_entry``, the stage 4 register in the
 lane channel, whose outputs also drive the memory's write data. The hold
@@ -898,9 +920,10 @@ squarer's first gate). The squarer gets its own register, ``square_entry``,
 loaded with ``updated[31:16]`` in the same cycle as ``write_entry`` and placed
 below the memory row beside the squarer, so no hold buffer lies on its path.
 
-At placement, every path into and out of the multipliers must have at least
-+60 ps. The change adds about 450 flops a tile (12 multipliers of about 32
-flops, 64 for ``square_entry``, the stage counters).
+At placement, every path into, within and out of the 12 multipliers of a tile
+must have at least +60 ps, in stage 1 and in stage 2. The change adds 64 flops
+a tile for ``square_entry`` and 8 for the deviation squares' valid, and stage
+1 takes about 36 fewer.
 
 Tile: read-modify-write loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -925,12 +948,12 @@ misses by 51.6 ps because it holds both the 4-bit shift of ``d`` (about
      - read register
      - lane channel
    * - 2
-     - ``d = p - C``, 33 bits, and the dither carry
+     - ``d = p - C``, 33 bits
      - ``d`` register
      - below the memory row
    * - 3
-     - ``d >>> k``, 33 bits
-     - shifted register
+     - ``d >>> k``, 33 bits, and the dither carry
+     - shifted register, carry flop
      - below the memory row
    * - 4
      - ``C + (d >>> k)`` with the carry
@@ -952,23 +975,46 @@ through the collars, so neither is affected. The new stage's valid bit is
 reset like the others, and its data flops, like those of the other stages,
 need none, because the valid bits gate every write.
 
-Stage 2 keeps the subtract from the read register in the channel to the ``d``
-register below the row (-43.5 ps in release 1.0). It has no spare stage left,
-so it relies on the adder structure that synthesis builds at 909 ps and on
-placement: the ``d`` register of each lane within 35 um of its read
-registers. At placement, stages 2 to 4 must each have at least +80 ps.
+The dither carry moves from stage 2 to stage 3. Release 1.0 forms it in stage 2
+from ``p`` and ``C``, beside the subtract, through a 16-bit three-input add
+whose carry chain misses by 5.4 ps at 909 ps (flat, run record 015). In the
+grade it is formed from the ``d`` register, as bit ``k`` of ``d[15:0] + r``
+against bit ``k`` of ``d``, in parallel with the shift, and one flop a lane
+takes it to the add of stage 4. The dither register steps with stage 3's
+valid instead of stage 2's, so every entry gets the same ``r`` as before and
+the sequence in Interface does not change. Every entry carries its own ``k``
+through the stages, as in release 1.0. When the last entry of one tick is in
+stage 3 and the first of the next tick is in stage 2, each uses its own
+``k``, so a write to ``CTRL.K`` during a tick changes neither.
+
+Stage 2 is then the subtract alone, from the read register in the channel to
+the ``d`` register below the row (-43.5 ps in release 1.0). It has no spare
+stage left, so it relies on the adder structure that synthesis builds at
+909 ps and on placement: the ``d`` register of each lane within 35 um of its
+read registers. At placement, stages 2 to 4 must each have at least +80 ps.
 
 Tile: sums
 ~~~~~~~~~~
 
 The 48-bit accumulators ``deviation_sum`` and ``offdiagonal_sum`` and the
 36-bit ``trace_sum`` miss by up to 68.8 ps, and the pair sums by 33.6 ps. Each
-accumulator becomes two halves of 24 and 18 bits with the carry of the lower
-half registered and added to the upper half one cycle later. After the last
-add of a sweep one more cycle resolves the last carry, so ``sum_valid`` comes
-one cycle later. The pair and total adds stay as they are and take the wider
-networks of synthesis at 909 ps. At placement, every sum path must have at
-least +60 ps.
+accumulator becomes two halves (24 bits for the 48-bit sums, 18 for the trace)
+with the carry of the lower half registered and added to the upper half one
+cycle later. After the last add of a sweep one more cycle resolves the last
+carry, so ``sum_valid`` comes one cycle later. The pair and total adds stay as
+they are and take the wider networks of synthesis at 909 ps. At placement,
+every sum path must have at least +60 ps.
+
+Ticks can follow each other with no bubble, so the next sweep's first term
+arrives in the cycle that resolves the last carry. The last carry is therefore
+resolved in the output registers, not in the accumulator. In that cycle
+``sum_dev``, ``sum_off`` and ``sum_trace`` take ``{upper + carry, lower}``,
+while the accumulator loads the new sweep's first term with its carry input
+forced to 0. The carry flops are cleared by the core reset and ignored on a
+sweep's first term, so a reset in mid-sweep or a scan session leaves nothing
+for the next sweep. The squares reach 2^30 and the lower half carries on most
+adds, so otherwise nearly every tick boundary would move 2^24 of ``S_dev``
+from one tick to the next.
 
 Top: egress and ``out_ready``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -993,16 +1039,30 @@ drops from +56.4 ps by their delay at FF, about 45 ps by estimate. It must
 stay at least +5 ps, or the input gets a plain buffer of the missing delay ahead of the
 gates instead of a hold cell.
 
-The read pointer is decoded into an 18-way head select of 129 bits
-(-58.2 ps), and the FIFO count reaches the credits through a compare (-50.3 ps).
-The read pointer becomes one-hot, in four copies, one for each 32-bit quarter
-of the head select, and two flags, ``fifo_nonempty`` and ``credits_left``, are
-kept as registers computed from the next state, so that ``pop`` and ``issue``
-depend on flops alone.
+In release 1.0 the read pointer is decoded into an 18-way head select of 129
+bits (-58.2 ps), and the FIFO count reaches the credits through a compare
+(-50.3 ps). In the grade the FIFO holds 19 beats (see the scalers below). The
+read pointer becomes one-hot, in four copies, one for each 32-bit quarter of
+the 19-way head select, and two flags, ``fifo_nonempty`` and
+``credits_left``, are kept as registers computed from the next state, so that
+``pop`` and ``issue`` depend on flops alone. A core reset sets every copy of
+the pointer to entry 0, ``fifo_nonempty`` to 0, the credit count to 19 and
+``credits_left`` to 1. Reset to 0, a pointer copy would select nothing and
+every beat would leave as zeros, and with no credit the first read would never
+be issued.
+
+The FIFO and its pointer are clocked on the east branch at the column
+registers' mean arrival (509 ps), and the output stage on its early branch
+(about 440 ps). The head select and ``pop`` into the output registers and
+their occupancy flops therefore lose about 69 ps to the later launch, and
+about 34 ps more to the derates after the tree, because the two branches
+share little of it. In the other direction, from the occupancy flops to the
+pointer, the skew helps setup, and hold at FF takes its delay from the repair.
 
 At placement, ``out_ready`` must have at least +200 ps (ideal clocks, so the
 mean-arrival offset of about 70 ps is not yet in it), with no hold cell on
-the input, and the egress control paths at least +80 ps.
+the input. The paths from the FIFO and its pointer into the output stage must
+have at least +150 ps, and the other egress control paths at least +80 ps.
 
 Top: scalers, reduction and divide
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1037,20 +1097,41 @@ start at different ports, so the derates act on both whole trees (about
 50 ps together) and nothing is given back.
 
 The fix is in the tree, not in the RTL, so that the order of the reset and the
-toggles stays as specified. The chain of delay buffers at the root of the AXI
-tree is shortened so that the AXI registers are clocked 90 ps before the core
-registers at the crossings, at both corners (about 75 ps at slow and 105 ps
-at fast, since the chain scales more weakly than the core tree). Hold into
-the AXI domain is then covered by the skew, and those paths need no hold cell.
-Setup into the AXI domain has 909 - 60 - 36 - 75 - 50 = 688 ps for a path
-of about 300 ps. The crossings the other way, into ``clk`` (the request
-toggles, ``CTRL.K`` and the AXI reset level, about ten registers), gain the
-same skew for setup and need about 115 ps of data path at FF for hold, which
-the repair adds there with 400 ps of setup to spare. The AXI ports count from
-the AXI registers' own mean arrival, so their budgets do not move. At
-placement, no crossing may hold a hold cell, and after the tree every crossing
-into ``axi_clk`` must have at least +150 ps of setup at slow and +10 ps of
-hold at FF.
+toggles stays as specified. The AXI registers at the crossings are clocked
+ahead of the core registers, and this lead has to cover hold into
+``axi_clk`` at both corners, where hold is signed off. At each corner the
+lead and the shortest crossing's clock to output and wire must together cover
+the 88 ps of hold uncertainty (the divider's 80 ps and 8 ps), the derates of
+the two trees (about 50 ps at slow and 30 ps at FF) and the flop's hold time.
+The shortest crossing is the March done toggle into its reference register,
+both beside the AXI slave, with about 70 ps of clock to output at slow and
+40 ps at FF and a few um of wire. So the lead must be at least 70 ps at slow
+and 80 ps at FF, plus the hold time and the 10 ps that the criterion below
+keeps.
+
+The lead must hold at FF, where every clock delay shrinks, so it cannot rest
+on the delay buffers of release 1.0's AXI root, which scale more weakly than
+the core tree and would lose lead at FF. The chain of 13 delay buffers at the root of the AXI tree is
+replaced by clock buffers of the core tree's own type, which scale with the
+core tree (its latency at FF is 0.54 to 0.59 of that at slow, run record 015).
+The lead is set from the built trees at both corners: at least 190 ps at
+slow, which gives 103 to 112 ps at FF, and at least 100 ps at FF as measured,
+which leaves 10 ps for the flop's hold time. Setup into the AXI domain then has
+909 - 60 - 36 - 190 - 50 = 573 ps for a path of about 300 ps.
+
+The crossings the other way, into ``clk`` (the request toggles, ``CTRL.K``
+and the AXI reset level, about ten registers), gain the lead for setup and
+must make it up for hold, with about 250 ps of data path at slow and 145 ps at
+FF. The repair adds that there, with over 500 ps of setup to spare. The AXI
+ports count from the AXI registers' own mean arrival, so their budgets do not
+move.
+
+No crossing into ``axi_clk`` may hold a hold cell at any stage. After the
+tree, every crossing into ``axi_clk`` must have at least +150 ps of setup at
+slow and at least +10 ps of hold at slow and at FF, and the lead is reported
+at both corners. A crossing that falls short of hold gets a plain buffer or a
+receiving register placed further from its source, which its setup room
+allows.
 
 Top clock tree
 ~~~~~~~~~~~~~~
@@ -1109,12 +1190,26 @@ chain ends miss by up to 39.1 ps in the tile, where three hold buffers stand
 between ``scan_in`` and the first flop. On the grade's routed top the budgets
 are measured again at both corners over all eight tiles, and each maximum is
 the worst measured delay plus 50 ps instead of 100 ps, with at least 150 ps
-left to the tile. The two valid outputs are the exception: their top paths
-take 675 and 712 ps, so the tile keeps what is left, about 120 ps, as it does
-now (the routed tile of release 1.0 meets ``sum_valid`` within 129 ps at
-0.909 ns). The top's chain ends in the functional modes count from
+left to the tile. The top's chain ends in the functional modes count from
 181.8 ps outside the block instead of 200 ps, so their measured delays fall by
 about 18 ps.
+
+The two valid outputs are the exception to the 150 ps. Their top paths take
+675 ps (``snap_valid``) and 712 ps (``sum_valid``), so by the rule the tile
+keeps 909 - 30 - 725 = 154 ps and 909 - 30 - 762 = 117 ps. Release 1.0's
+routed tile meets ``sum_valid`` within 129 ps at 0.909 ns, which does not
+show 117 ps, and no tile figure for ``snap_valid`` was read. The grade's placed
+and routed tiles report both valid outputs' paths, each must have at least
++30 ps against 117 and 154 ps at placement, and the top's budgets are frozen
+only after that.
+
+``scan_in`` needs hold delay in the tile. Release 1.0 has three hold cells
+there (115 ps at slow), and the tile's path with them is 208.1 ps. The rule
+would give the top 610 - 18 + 50 = 642 ps and leave the tile 237 ps, so that
+path would keep +28.9 ps, below the 30 ps of setup that the hold repair keeps,
+and the repair could not put the delay back. The top's share of ``scan_in``
+is therefore at most 909 - 30 - 208.1 - 30 = 640 ps, whatever the measured
+delay gives, and the top keeps the 48 ps that are left of its margin.
 
 Crosstalk on the nets over the tiles
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1129,15 +1224,24 @@ coupling capacitance doubled, the paths through the tile pins go from +21.4 ps
 to -119.9 ps at 0.909 ns. That bound is pessimistic, but it is too large to
 dismiss, so the grade restores the repair on the nets over the tiles.
 
-To keep the repair's buffers few, the row chains' wires in the M6 bands get a
-spacing of one free track on one side, longest nets first, as far as the
-band's 453 tracks allow beside the 262 bits (191 spare tracks). The repair runs
-with the rest of the hook's settings of release 1.0. The global route must end
-with no overflow and the repair must add at most 3,000 buffers. On the grade's
-routed top, ``make grade-coupling`` must then give, through the tile pins, at
-least 0 ps of setup at slow with coupling doubled and at least 0 ps of hold at
-FF with coupling removed. If the repair overflows again, the fallback is a
-shield track between the band's chain wires, and that figure still applies.
+To keep the repair's buffers few, some of the row chains' wires in the M6
+bands are spaced or shielded, within a track budget. A band has 453 tracks for
+262 chain bits, 191 to spare. We keep 90 of them (20%) free for the router's
+jogs and pin access, which leaves 101 for spacing and shields. They go to the
+chain nets on the paths that fail with coupling doubled in run record 015,
+worst first: one free track beside each, or one grounded shield track between
+two of them, which serves both. The repair runs with the rest of the hook's
+settings of release 1.0. The global route must end with no overflow and the
+repair must add at most 3,000 buffers. On the grade's routed top,
+``make grade-coupling`` must then give, through the tile pins, at least 0 ps of
+setup at slow with coupling doubled and at least 0 ps of hold at FF with
+coupling removed.
+
+If the repair overflows again, the fallback stays within the same 101 tracks:
+shields replace the free tracks beside the worst nets, and the repair is
+limited to the nets that still fail with coupling doubled. The same figure
+applies. A shield between every pair of chain wires would need 523 tracks and
+does not fit.
 
 Power, scan and area
 ~~~~~~~~~~~~~~~~~~~~
@@ -1145,9 +1249,38 @@ Power, scan and area
 The memories count at 2.2 and 1.1 mW and the logic's power grows with the
 clock, about 10% in all. Release 1.0 reads 0.35% in the tile and 0.33% at the
 top, so about 0.39% and 0.37% are expected against 0.5% and 2.5%, on the same
-grids, and these remain estimates on the abstract memory models. The tile
-gains about 650 flops (4,015 to about 4,670, 234 a chain in 20 chains) and the
-top about 700 (5,973 to about 6,670, within its 24 core and 2 AXI chains of
-300). The tile's cell area grows by about 5% (synthesis at 909 ps alone adds
-1.1%), which raises its utilisation from 54.3% to about 56% in the same
-outline.
+grids, and these remain estimates on the abstract memory models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - New flops in a tile
+     - Count
+   * - Loop's sixth stage: shifted ``d`` (33), ``C`` for the add (32), write
+       word (7), memory select, half and diagonal (3), dither carry and valid
+       (2), in each of 4 lanes
+     - 308
+   * - ``square_entry``, 16 in each lane
+     - 64
+   * - Deviation squares' valid, 2 in each lane
+     - 8
+   * - Accumulators' carries
+     - 3
+   * - Multipliers' stage 1, two rows instead of three slice products
+     - about -36
+   * - Sum
+     - about 350
+
+The tile goes from 4,015 to about 4,365 flops, 219 a chain in 20 chains, and
+the top from 5,973 to about 6,670, within its 24 core and 2 AXI chains of 300.
+At about 0.36 um2 a flop (100 registers in 36 um2 in the lane channel) the
+tile's new flops take about 126 um2, and synthesis at 909 ps adds 1.1% of the
+cells (39 um2), so the routed tile fills (6,092 + 126 + 39) / 11,218 = 55.8%
+of the same core, against 54.3% in release 1.0.
+
+The requirements size the tile's outline at 54%, and the grade keeps that
+outline, so the grade's tile is outside the floorplan check's 54% within one
+point. We propose to hold the grade's layout, which also signs off at 1.0 GHz,
+to its planned 55.8% within one point in the fixed outline. That changes a
+stated target, so it must be agreed in the grade's locked limits before any
+RTL work, and until then the grade's placed tile fails that check.
