@@ -234,3 +234,158 @@ One further point was a correction of an estimate, not a fault. The top
 will likely need 20,000 to 23,000 cells (the egress FIFO, the chain registers
 and four scalers) against the planned 18,000. The planned size is corrected
 from the first synthesis, and no function is cut or padded to meet it.
+
+Speed grade 1.1 GHz
+-------------------
+
+The plan of the 1.1 GHz speed grade (Specification, Speed grade 1.1 GHz) was
+reviewed before any design work by a reviewer who had no part in it and
+worked from the requirements, the specification and the plan alone. The
+review worked concrete cases through the plan (the loop and the port paths at
+0.909 ns, the tile's budgets at both corners, hold at FF after the tree
+changes, the March run at speed, and resets and mode changes against each new
+stage) and reported only faults that it could show with a failing case.
+Findings G1 to G11 come from that review, and the plan in the specification
+carries every fix. G5 and G11 hold only in part, and their rows say which part
+did not. Flow runs are marked planned, because no design work on the grade has
+been done yet, and a bench case that the testbench does not have yet is marked
+as a case to add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The plan split only the weighted sum. The slice products of stage 1
+       stay as in release 1.0 and miss by 63.4 to 76.3 ps at 0.909 ns, and only
+       synthesis at 909 ps (+2.3 ps by its estimate) stood between them and the
+       +60 ps target at placement.
+     - high
+     - The multiplier keeps two stages. Stage 1 reduces the partial products
+       to two carry-save rows, and stage 2 is one 32-bit add. The latency is
+       unchanged, so the read request and the squares need no new register,
+       delta is ready after 30 cycles and the first beat leaves after 65.
+     - placement timing of the grade's tile, both stages of all 12 multipliers
+       at +60 ps (planned), ``workload`` (products and sums against the
+       model), ``snapshot`` (first beat within 96 cycles)
+   * - G2
+     - The lead of the AXI tree was put at 75 ps at slow and 105 ps at FF
+       from a delay chain that scales more weakly than the core tree, which
+       gives less lead at FF, not more (35 ps with a = 0.6, b = 0.7 and a
+       100 ps chain). The March done toggle's crossing is then about 40 ps
+       short of hold at FF, and at slow the plan's figures leave -63 ps before
+       the path, which slow hold did not check.
+     - medium
+     - The delay chain is replaced by clock buffers of the core tree's type.
+       The lead is set from the built trees: at least 190 ps at slow and
+       100 ps at FF. Crossings into ``axi_clk`` need +10 ps of hold at slow
+       and at FF with no hold cell, and a short one gets a plain buffer or
+       distance.
+     - post-tree timing of every crossing between ``clk`` and ``axi_clk``,
+       setup and hold at slow and FF with the lead at both corners, and a
+       count of hold cells on crossings into ``axi_clk``, which must be zero
+       (planned)
+   * - G3
+     - The FIFO head launches on the east branch at 509 ps into the output
+       registers at about 440 ps. Its +80 ps target at placement leaves
+       +11 ps after the skew and -23 ps after the derates. The plan also still
+       called the select 18-way.
+     - medium
+     - Paths from the FIFO and its pointer into the output stage get a target
+       of +150 ps at placement. The select is 19-way.
+     - post-tree and post-route timing of the grade's top at the output
+       registers, slow corner (planned)
+   * - G4
+     - Counting the stages that the plan named gives about 913 new flops a
+       tile, not 650, and 57.6% utilisation, against 54% in the requirements
+       and the floorplan check. The plan did not say which limit the layout
+       shared with 1.0 GHz is held to.
+     - medium
+     - Counted again after G1 and G5: about 350 flops (308 of them in the
+       loop's sixth stage), 4,365 in the tile and 55.8% of the same core. The
+       plan proposes 55.8% within one point for the grade's fixed outline, to
+       be agreed in the grade's locked limits before any RTL work.
+     - flop count and area of the grade's first synthesis, floorplan check on
+       the grade's placed tile (planned)
+   * - G5
+     - The plan moved the dither carry into stage 2, which misses by 43.5 ps,
+       so that ``k`` of two ticks would be needed at once at a tick boundary
+       when ``CTRL.K`` changes during a tick.
+     - low, not medium: the ``k`` case does not occur, and the timing part is
+       one 5.4 ps path
+     - The ``k`` case does not hold, because every entry carries its own
+       ``k`` through the stages, as in release 1.0. The timing part holds in
+       another form: release 1.0 already forms the carry in stage 2, where its
+       chain misses by 5.4 ps. The carry now comes from the ``d`` register in
+       stage 3, beside the shift, and the dither steps with stage 3.
+     - placement timing of stages 2 to 4 at +80 ps (planned), ``workload``
+       (dither matched bit for bit), back-to-back ticks with ``CTRL.K``
+       changed during the first (case to add)
+   * - G6
+     - Spacing the band's 262 chain wires took all 453 tracks, and the
+       fallback of a shield between every pair needs 523, so neither left
+       room to route or a way to pass ``make grade-coupling``.
+     - medium
+     - A track budget: 90 tracks kept free, 101 for free tracks or shields
+       beside the nets that fail with coupling doubled, worst first. The
+       fallback stays within the same 101 tracks.
+     - global route overflow of the grade's top, ``make grade-coupling``
+       (planned)
+   * - G7
+     - With ticks back to back, the cycle that resolves tick N's last carry is
+       the one in which tick N+1's first term arrives. Resolved in the
+       accumulator, either the tick grows to 513 cycles or 2^24 of ``S_dev``
+       moves from one tick to the next.
+     - low
+     - The output registers take ``{upper + carry, lower}`` in the resolve
+       cycle, the accumulator loads the new first term with a carry of 0, and
+       the carry flops are cleared by the core reset and ignored on a sweep's
+       first term.
+     - ticks back to back with a large ``S_dev``, delta compared per tick
+       (case to add), ``reset_core`` (reset in mid-sweep, then a tick)
+   * - G8
+     - The one-hot read pointers and ``credits_left`` had no reset value. At
+       0 the head select picks nothing and every beat is 0, and with no
+       credit the first beat never leaves.
+     - low
+     - After a core reset every pointer copy is one-hot at entry 0,
+       ``fifo_nonempty`` is 0, the credit count 19 and ``credits_left`` 1.
+     - four-state simulation after reset, ``reset_core`` (snapshot after the
+       first tick that follows a core reset)
+   * - G9
+     - If snapshot reads also passed the new read-request register, the round
+       trip would be 18 against 19 credits, and 4,096 beats would take about
+       4,312 cycles.
+     - low
+     - No change beyond G1, whose fix removes the new read-request register.
+       The round trip grows only by the scalers' stage, to 17 cycles with 19
+       beats of FIFO.
+     - ``snapshot`` (``FIGURE snapshot_cycles`` of 4,096 with ``out_ready``
+       high)
+   * - G10
+     - By the plan's own rule ``sum_valid`` leaves the tile 117 ps, not about
+       120 ps, and ``snap_valid`` had no tile figure. ``scan_in`` would keep
+       +28.9 ps with its hold delay, under the hold repair's 30 ps setup
+       margin, so the repair could not restore it.
+     - low
+     - 117 and 154 ps stated, both valid paths reported before the top's
+       budgets are frozen, +30 ps at placement. The top's share of
+       ``scan_in`` is at most 640 ps.
+     - sign-off of the grade's tile with the measured budgets, hold at FF on
+       the ``scan_in`` pins (planned)
+   * - G11
+     - 10 ns of ``axi_clk`` at 1.818 ns is 5.5 cycles. Rounded up to 6, the
+       ``scan_en`` multicycle would be optimistic by 0.9 ns, and the plan
+       named only the 11 cycles of ``clk``.
+     - low
+     - Holds in part. The script already rounded down and wrote 5, so no
+       constraint was wrong. The plan now states both counts, and the script
+       rounds them down explicitly and stops on any other figure that would
+       need rounding.
+     - ``make grade-sdc``, run: the same lines at 909 ps, and a stop at
+       909.09 ps
