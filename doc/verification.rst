@@ -91,8 +91,9 @@ Coverage and mutants
 
 The runs cover 99.8% of the RTL's lines and 99.5% of its branches, against
 90% for each (sign-off's coverage check on the top, which holds the tile's
-RTL too). The mutant check catches 29 of 30 mutants over all modules and 19
-of 20 in control logic, against 26 and 14.
+RTL too). In release 1.0.1's clean run the mutant check caught 29 of 30
+mutants over all modules and 20 of 20 in control logic in the tile's draw,
+and 29 of 30 and 19 of 20 in the top's, against 26 and 14.
 
 Every survivor of the mutant draws of release 1.0's clean run is listed
 below with its verdict. A survivor that a new test catches is named with the

@@ -151,6 +151,16 @@ files rest on their typical-only abstract models and are estimates.
      - 0 (checker and router)
      - tile 3,518, top 4,759
      - `013 <013-release.rst>`_
+   * - 014
+     - both
+     - sign-off at 0e020e6, release 1.0.1 at 803cab6 (``--release``: PASS at both levels)
+     - tile +20.0, top +4.7
+     - 0
+     - tile +10.1, top +16.8
+     - n/a
+     - 0 (checker and router)
+     - tile 3,518, top 4,759
+     - `014 <014-release-1.0.1.rst>`_
    * - 015
      - both
      - release 1.0's layouts timed at 0.909 ns (no new layout)
