@@ -401,8 +401,8 @@ proc check_tile_bands {block die} {
 # Top outline, as the floorplan derives it
 # Width: four tiles, three channels, the west margin for the ingress and the east
 # margin for the egress. Height: two tiles, the strip and a margin to the south and
-# north. The die is the core plus one margin all round. Sizes as in the top's
-# floorplan table (flow/top/README.rst); the tile's size is read from its abstract.
+# north. The die is the core plus one margin all round. Sizes as in Top layout,
+# Outline; the tile's size is read from its abstract.
 set top_floorplan {
   channel 10.0 west 11.4 east 21.888 strip 27.0 north_south 4.59 die_margin 1.08
 }
