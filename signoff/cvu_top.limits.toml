@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 36000                    # twice the planned 18,000 placed cells of the top's own logic
+cells = 64000                    # twice the top's planned size, corrected to 32,000 placed cells from release 1.0's 32,310 (first estimate 18,000)
 
 [limits]
 ir_drop_pct = 2.5                # the top's share of the 3% per rail; each tile takes 0.5%
