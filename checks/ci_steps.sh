@@ -43,6 +43,9 @@ flow_lane() {
   step top-synth make --no-print-directory LEVEL=top synth
   step top-early signoff run -j 4 signoff/cvu_top.toml --early build/top/synth/cvu_top.v --out build/ci/top_early
   step xcheck-gates make --no-print-directory xcheck-gates
+  step grade-sdc make --no-print-directory grade-sdc
+  step grade-tile-function signoff run -j 4 signoff/cvu_tile_1g1.toml --only lock,design,bench --out build/ci/grade_tile_function
+  step grade-top-function signoff run -j 4 signoff/cvu_top_1g1.toml --only lock,design,bench --out build/ci/grade_top_function
 }
 
 function_lane > "$log_dir/function_lane.out" &

@@ -1,0 +1,103 @@
+{
+  "top": "cvu_top",
+  "files": [
+    "rtl/common/cvu_pkg.sv",
+    "rtl/common/cvu_ram_128x64.sv",
+    "rtl/common/cvu_ram_64x64.sv",
+    "rtl/common/cvu_reset_sync.sv",
+    "rtl/common/cvu_sync2.sv",
+    "rtl/tile/cvu_lane.sv",
+    "rtl/tile/cvu_mbist_collar.sv",
+    "rtl/tile/cvu_mbist_engine.sv",
+    "rtl/tile/cvu_multiplier.sv",
+    "rtl/tile/cvu_tile.sv",
+    "rtl/top/cvu_top_pkg.sv",
+    "rtl/top/cvu_axi_regs.sv",
+    "rtl/top/cvu_bist_control.sv",
+    "rtl/top/cvu_column.sv",
+    "rtl/top/cvu_delta_divide.sv",
+    "rtl/top/cvu_egress.sv",
+    "rtl/top/cvu_ingress.sv",
+    "rtl/top/cvu_scaler.sv",
+    "rtl/top/cvu_sum_reduce.sv",
+    "rtl/top/cvu_tick_control.sv",
+    "rtl/top/cvu_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 1.818,
+      "target_ns": 1.818
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "cvu_tb",
+    "files": [
+      "tb/cvu_fault_pkg.sv",
+      "tb/macros/fakeregfile_128x64.sv",
+      "tb/macros/fakeregfile_64x64.sv",
+      "tb/cvu_tb_pkg.sv",
+      "tb/cvu_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload",
+      "+test=snapshot",
+      "+test=stalls +seed=3",
+      "+test=framing",
+      "+test=axi",
+      "+test=mbist",
+      "+test=mbist_fault +seed=5",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_cross",
+      "+test=reset_random +seed=7",
+      "+test=extremes"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/cvu_model.py",
+  "macros": [
+    "cvu_tile",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/top/config.mk",
+    "sdc": [
+      "build/grade/constraints/top/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_tick_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

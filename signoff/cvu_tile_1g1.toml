@@ -1,0 +1,57 @@
+# cvu_tile at the 1.1 GHz speed grade: the same tile and bench, closed at a 0.909 ns core clock
+# The constraints are written by make grade-sdc, and the layouts by the grade's flow into build/grade.
+
+include = "signoff/cvu_tile_1g1.limits.toml"
+design = "designs/cvu_tile_1g1.json"
+
+[files]
+synth = "build/grade/tile/synth/cvu_tile.v"
+def = "build/grade/tile/views/cvu_tile_6_final.def"
+gds = "build/grade/tile/views/cvu_tile_6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["build/grade/constraints/tile/func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["build/grade/constraints/tile/mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/grade/constraints/tile/shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/cvu_fault_pkg.sv", "tb/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/cvu_fault_pkg.sv", "tb/macros/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and the chains stitched after global placement"
+
+# Tile port budgets, from the top floorplan (see the constraints)
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile has no logic that test mode changes: its reset comes synchronised from the top, which bypasses its own synchronisers in test mode, and it has no clock gates"
