@@ -747,8 +747,9 @@ Budgets to watch
      - 23,266 routed (run 003), against 26,000 planned
      - hold buffers, which synthesis does not count
    * - Top cells
-     - 27,359 placed (run 005), against 18,000 planned and 20,000 to 23,000
-       likely
+     - 32,000 planned, corrected from the first estimate of 18,000 after
+       release 1.0 placed 32,310 (run 013); the ceiling is twice that,
+       64,000, and 52,000 a tile
      - egress FIFO, chain registers and four scalers, a size to correct and
        not logic to cut
    * - Tile pins
