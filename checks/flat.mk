@@ -169,7 +169,8 @@ SIGNOFF_RUNS ?= build/signoff
 measure-ir:
 	@python3 checks/measures/ir_split.py $(SIGNOFF_RUNS)
 
-# Cells of each level by origin, and the paths that the hold buffers sit on
+# Cells of each level by origin with their area, the logic behind each register group,
+# and the paths that the hold buffers sit on
 CLASSES_TILE_NETLIST ?= build/tile/synth/cvu_tile.v
 CLASSES_TOP_NETLIST ?= build/top/synth/cvu_top.v
 .PHONY: measure-cell-classes

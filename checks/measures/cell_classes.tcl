@@ -1,4 +1,4 @@
-# Cells of a level's final layout by origin, and the paths that its hold buffers sit on
+# Cells of a level's final layout by origin and area, and the paths that its hold buffers sit on
 
 proc need {path} {
   if {![file readable $path]} {
@@ -196,25 +196,120 @@ proc add {table key {count 1}} {
   dict incr counts $key $count
 }
 
-proc print_table {title counts total {limit 0}} {
+proc grow {table key value} {
+  upvar $table sums
+  if {[dict exists $sums $key]} {
+    set value [expr {[dict get $sums $key] + $value}]
+  }
+  dict set sums $key $value
+}
+
+proc cell_area {master} {
+  return [expr {double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}]
+}
+
+proc area_of {areas key} {
+  return [expr {[dict exists $areas $key] ? [dict get $areas $key] : 0.0}]
+}
+
+proc print_table {title counts areas total {limit 0}} {
   puts ""
   puts $title
   set rows [lsort -integer -decreasing -stride 2 -index 1 $counts]
   set shown 0
   set rest 0
+  set rest_area 0.0
+  set total_area 0.0
   foreach {key count} $rows {
+    set area [area_of $areas $key]
+    set total_area [expr {$total_area + $area}]
     if {$limit && $shown >= $limit} {
       incr rest $count
+      set rest_area [expr {$rest_area + $area}]
       continue
     }
     incr shown
-    puts [format "  %7d  %5.1f%%  %s" $count [expr {100.0 * $count / max($total, 1)}] $key]
+    puts [format "  %7d  %5.1f%%  %8.1f um2  %s" $count [expr {100.0 * $count / max($total, 1)}] $area $key]
   }
   if {$rest} {
-    puts [format "  %7d  %5.1f%%  %d further rows" $rest [expr {100.0 * $rest / max($total, 1)}] \
-      [expr {[dict size $counts] - $limit}]]
+    puts [format "  %7d  %5.1f%%  %8.1f um2  %d further rows" $rest [expr {100.0 * $rest / max($total, 1)}] \
+      $rest_area [expr {[dict size $counts] - $limit}]]
   }
-  puts [format "  %7d  total" $total]
+  puts [format "  %7d         %8.1f um2  total" $total $total_area]
+}
+
+# Logic in the fan-in of each group of endpoints, back to registers, macros and ports
+# A cell that feeds more than one group is counted once, as shared.
+proc logic_by_endpoint {block logic} {
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          dict lappend groups "[folded [plain_name $inst]].[folded [[$iterm getMTerm] getName]]" [$iterm getNet]
+        }
+      }
+    } elseif {[is_register $master]} {
+      foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal] && $pin ni {CLK SI SE} && [$iterm getNet] ne "NULL"} {
+          dict lappend groups [folded [plain_name $inst]] [$iterm getNet]
+        }
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL"} {
+      dict lappend groups "port [folded [$bterm getName]]" [$bterm getNet]
+    }
+  }
+
+  set owner [dict create]
+  dict for {group nets} $groups {
+    set seen [dict create]
+    set pending [lsort -unique $nets]
+    foreach net $pending {
+      dict set seen $net 1
+    }
+    while {[llength $pending]} {
+      set net [lindex $pending end]
+      set pending [lrange $pending 0 end-1]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [is_register $master] || [regexp {^TIE} [$master getName]]} continue
+        if {[dict exists $logic $inst]} {
+          if {![dict exists $owner $inst]} {
+            dict set owner $inst $group
+          } elseif {[dict get $owner $inst] ne $group} {
+            dict set owner $inst "(shared by several groups)"
+          }
+        }
+        foreach input [$inst getITerms] {
+          set next [$input getNet]
+          if {[$input isInputSignal] && $next ne "NULL" && ![dict exists $seen $next]} {
+            dict set seen $next 1
+            lappend pending $next
+          }
+        }
+      }
+    }
+  }
+  return $owner
+}
+
+# Module instance of a register group or endpoint
+proc module_of {group} {
+  if {[regexp {^port } $group] || [string match (* $group]} {
+    return $group
+  }
+  set parts [split $group .]
+  if {[llength $parts] == 1} {
+    return "(level's own registers)"
+  }
+  return [join [lrange $parts 0 end-1] .]
 }
 
 proc measure {} {
@@ -224,6 +319,7 @@ proc measure {} {
   }
   read_def [need $::env(MEASURE_DEF)]
   set block [ord::get_db_block]
+  set ::dbu [$block getDbUnitsPerMicron]
   set insts [$block getInsts]
   if {[llength $insts] == 0} {
     error "no instances in $::env(MEASURE_DEF)"
@@ -256,6 +352,11 @@ proc measure {} {
 
   # Every instance by origin
   set classes [dict create]
+  set areas [dict create]
+  set counted_area 0.0
+  set register_counts [dict create]
+  set register_areas [dict create]
+  set logic [dict create]
   set kept 0
   set holds {}
   set others {}
@@ -305,6 +406,21 @@ proc measure {} {
       lappend others "$name ($cell)"
     }
     add classes $class
+    set area [cell_area $master]
+    grow areas $class $area
+
+    # Decaps and fillers are left out, as the floorplan check leaves them out
+    if {[$master getType] ne "CORE_SPACER"} {
+      set counted_area [expr {$counted_area + $area}]
+    }
+    if {![$master isBlock] && [is_register $master]} {
+      set kind [expr {[$master findMTerm SI] ne "NULL" && [$master findMTerm SE] ne "NULL" ? "scan" : "plain"}]
+      add register_counts "$kind $cell"
+      grow register_areas "$kind $cell" $area
+    }
+    if {$class eq "synthesised: logic" || [string match "timing repair:*" $class]} {
+      dict set logic $inst 1
+    }
   }
 
   # Repair replaces a few percent of the synthesised cells at most, so a layout
@@ -329,28 +445,92 @@ proc measure {} {
     cells, $blocks macros or blocks), [expr {[dict size $synthesised] - $kept}] of them gone from the layout"
   puts "$level: $total instances in $::env(MEASURE_DEF)"
   puts ""
-  puts "$level cells by class"
+  puts "$level cells by class, with their area and its share of the core"
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $::dbu / $::dbu}]
   set logical 0
+  set logical_area 0.0
+  set all_area 0.0
   foreach row $rows {
     lassign $row class count
+    set area [dict get $areas $class]
     if {[string match physical:* $class] && $logical >= 0} {
-      puts [format "  %7d         all but physical only" $logical]
+      puts [format "  %7d  %9.1f um2  %5.1f%%  all but physical only" $logical $logical_area \
+        [expr {100.0 * $logical_area / $core_area}]]
       set logical -1
     }
-    if {$logical >= 0} { incr logical $count }
-    puts [format "  %7d  %5.1f%%  %s" $count [expr {100.0 * $count / $total}] $class]
+    if {$logical >= 0} {
+      incr logical $count
+      set logical_area [expr {$logical_area + $area}]
+    }
+    set all_area [expr {$all_area + $area}]
+    puts [format "  %7d  %9.1f um2  %5.1f%%  %s" $count $area [expr {100.0 * $area / $core_area}] $class]
   }
-  puts [format "  %7d         total" $total]
+  puts [format "  %7d  %9.1f um2  %5.1f%%  total" $total $all_area [expr {100.0 * $all_area / $core_area}]]
+  puts [format "$level: cells, taps and macros (all but decaps and fillers) take %.1f um2 of the %.1f um2 core, %.2f%%" \
+    $counted_area $core_area [expr {100.0 * $counted_area / $core_area}]]
   if {[llength $others]} {
     puts "  other, first few: [join [lrange $others 0 9] {, }]"
   }
+
+  # Registers by cell
+  set registers [tcl::mathop::+ {*}[dict values $register_counts]]
+  print_table "$level registers by cell" $register_counts $register_areas $registers
+
+  # Registers and the logic that feeds them, by module instance and by group
+  set owner [logic_by_endpoint $block $logic]
+  set group_counts [dict create]
+  set group_areas [dict create]
+  set module_flops [dict create]
+  set module_flop_areas [dict create]
+  set module_logic [dict create]
+  foreach inst $insts {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![is_register $master]} continue
+    set group [folded [plain_name $inst]]
+    add module_flops [module_of $group]
+    grow module_flop_areas [module_of $group] [cell_area $master]
+  }
+  set logic_area 0.0
+  dict for {inst group} $owner {
+    set area [cell_area [$inst getMaster]]
+    set logic_area [expr {$logic_area + $area}]
+    add group_counts $group
+    grow group_areas $group $area
+    grow module_logic [module_of $group] $area
+  }
+  set unowned [expr {[dict size $logic] - [dict size $owner]}]
+  puts ""
+  puts "$level registers and the logic in their fan-in (synthesised logic and timing repair), by module instance"
+  set modules [lsort -unique [concat [dict keys $module_flops] [dict keys $module_logic]]]
+  set modules [lsort -decreasing -command [list apply {{flops logic a b} {
+    set total_a [expr {[area_of $flops $a] + [area_of $logic $a]}]
+    set total_b [expr {[area_of $flops $b] + [area_of $logic $b]}]
+    expr {$total_a < $total_b ? -1 : $total_a > $total_b ? 1 : 0}
+  }} $module_flop_areas $module_logic] $modules]
+  puts [format "  %7s  %9s  %9s  %s" flops "flop um2" "logic um2" "module instance or endpoint"]
+  foreach module $modules {
+    set flops [expr {[dict exists $module_flops $module] ? [dict get $module_flops $module] : 0}]
+    puts [format "  %7d  %9.1f  %9.1f  %s" $flops [area_of $module_flop_areas $module] [area_of $module_logic $module] $module]
+  }
+  puts [format "  %7d  %9.1f  %9.1f  total (%d logic cells in no fan-in)" $registers \
+    [tcl::mathop::+ 0.0 {*}[dict values $register_areas]] $logic_area $unowned]
+  print_table "$level synthesised logic and timing repair by the endpoint group that it feeds" \
+    $group_counts $group_areas [dict size $owner] 40
 
   # Hold buffers by the path that they sit on
   # A chain of hold buffers belongs to one path, so each buffer takes the ends of
   # the path through it, seen past every buffer and gate.
   set coarse [dict create]
   set fine [dict create]
+  set coarse_areas [dict create]
+  set fine_areas [dict create]
+  set hold_cells [dict create]
+  set hold_cell_areas [dict create]
   foreach inst $holds {
+    set area [cell_area [$inst getMaster]]
+    add hold_cells [[$inst getMaster] getName]
+    grow hold_cell_areas [[$inst getMaster] getName] $area
     set input "NULL"
     set output "NULL"
     foreach iterm [$inst getITerms] {
@@ -360,6 +540,8 @@ proc measure {} {
     if {$input eq "NULL" || $output eq "NULL"} {
       add coarse "unconnected"
       add fine "unconnected"
+      grow coarse_areas "unconnected" $area
+      grow fine_areas "unconnected" $area
       continue
     }
     set starts [path_ends $input back]
@@ -371,14 +553,17 @@ proc measure {} {
     if {[dict size $resets] < [dict size $starts]} {
       set starts [dict remove $starts {*}[dict keys $resets]]
     }
-    add coarse [path_class $starts $ends]
-    set start_text [ends_text $starts " or "]
-    set end_text [ends_text $ends " and "]
-    add fine "$start_text -> $end_text"
+    set class [path_class $starts $ends]
+    add coarse $class
+    grow coarse_areas $class $area
+    set group "[ends_text $starts " or "] -> [ends_text $ends " and "]"
+    add fine $group
+    grow fine_areas $group $area
   }
   if {[llength $holds]} {
-    print_table "$level hold buffers by path class" $coarse [llength $holds]
-    print_table "$level hold buffers by start and end group" $fine [llength $holds] 30
+    print_table "$level hold buffers by path class" $coarse $coarse_areas [llength $holds]
+    print_table "$level hold buffers by start and end group" $fine $fine_areas [llength $holds] 30
+    print_table "$level hold buffers by cell" $hold_cells $hold_cell_areas [llength $holds]
   }
   return 1
 }
