@@ -306,12 +306,20 @@ as a case to add.
        and the floorplan check. The plan did not say which limit the layout
        shared with 1.0 GHz is held to.
      - medium
-     - Counted again after G1 and G5: about 350 flops (308 of them in the
-       loop's sixth stage), 4,365 in the tile and 55.8% of the same core. The
-       plan proposes 55.8% within one point for the grade's fixed outline, to
-       be agreed in the grade's locked limits before any RTL work.
-     - flop count and area of the grade's first synthesis, floorplan check on
-       the grade's placed tile (planned)
+     - Counted again by cell class on release 1.0.1's routed tile
+       (6,087.7 um2, 54.27%): the grade adds 348 flops and about 129 um2,
+       55.4% of the same core. The memories, clocked 53 to 62 ps after their
+       registers at FF in release 1.0, are clocked level with them, which
+       takes about 114 um2 of hold cells off the memory inputs and leaves
+       54.4% (estimate). The tile is held to 54% within one point as in
+       release 1.0. HB hold cells and a folded squarer are the reserves, and
+       a placed tile outside 52.3 to 54.3% takes the squarer or has its
+       outline derived again.
+     - ``make measure-cell-classes`` on release 1.0.1's routed tile (run);
+       floorplan check on the grade's placed tile at 53.3% within one point,
+       memory clock pins within 10 ps of their registers at FF after the
+       tree, floorplan check on the grade's routed tile at 54% within one
+       point (planned)
    * - G5
      - The plan moved the dither carry into stage 2, which misses by 43.5 ps,
        so that ``k`` of two ticks would be needed at once at a tick boundary

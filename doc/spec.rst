@@ -1251,36 +1251,326 @@ clock, about 10% in all. Release 1.0 reads 0.35% in the tile and 0.33% at the
 top, so about 0.39% and 0.37% are expected against 0.5% and 2.5%, on the same
 grids, and these remain estimates on the abstract memory models.
 
+The tile goes from 4,015 to about 4,363 flops, 219 a chain in 20 chains, and
+the top from 5,973 to about 6,670, within its 24 core and 2 AXI chains of 300.
+
+The grade keeps the tile's outline, and the floorplan check holds the routed
+tile to 54% within one point, counting cells, taps and memories over the
+130.248 x 86.13 um core (11,218.3 um2) and leaving out decaps and fillers.
+``make measure-cell-classes`` counts release 1.0.1's routed tile, which is the
+layout of run 013, at 6,087.7 um2, or 54.27%:
+
 .. list-table::
    :header-rows: 1
 
-   * - New flops in a tile
-     - Count
-   * - Loop's sixth stage: shifted ``d`` (33), ``C`` for the add (32), write
-       word (7), memory select, half and diagonal (3), dither carry and valid
-       (2), in each of 4 lanes
-     - 308
+   * - Class
+     - Cells
+     - Area (um2)
+     - Share of the core
+   * - Memories, eight 128x64 and the x buffer
+     - 9
+     - 2,481.2
+     - 22.1%
+   * - Scan flops (3,962 SDFHx1, 53 SDFHx2 and SDFHx3)
+     - 4,015
+     - 1,464.5
+     - 13.1%
+   * - Synthesised logic
+     - 16,128
+     - 1,758.1
+     - 15.7%
+   * - Timing repair (rebuffered and rebuilt logic)
+     - 705
+     - 52.7
+     - 0.5%
+   * - Hold cells
+     - 1,786
+     - 152.0
+     - 1.4%
+   * - Clock tree (159 tree buffers, 9 memory clock buffers)
+     - 168
+     - 35.9
+     - 0.3%
+   * - Port buffers
+     - 361
+     - 27.3
+     - 0.2%
+   * - Buffer trees of ``scan_en`` and ``mbist_mode``
+     - 206
+     - 24.7
+     - 0.2%
+   * - Scan output buffers and tie cells
+     - 33
+     - 2.1
+     - 0.0%
+   * - Taps
+     - 3,060
+     - 89.2
+     - 0.8%
+   * - Counted by the floorplan check
+     - 26,471
+     - 6,087.7
+     - 54.27%
+
+Decaps and fillers take another 4,236.9 um2 of the rows and are not counted.
+A flop takes 0.3648 um2 on average. The twelve multipliers hold half of the
+logic, 879 um2 in the fan-in of their registers, with 80.8 um2 for
+``u_product`` and 68.0 um2 for each squarer in a lane and 12 um2 of shared
+buffers. Most
+hold cells sit on memory inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold cells on
+     - Cells
+     - Area (um2)
+   * - register to covariance memory input
+     - 1,037
+     - 88.7
+   * - register to x buffer input
+     - 279
+     - 24.3
+   * - nets that feed a memory input and registers (``write_entry`` with
+       the squarer of ``C_new``, the collars' command codes with their
+       compare registers)
+     - 79
+     - 6.7
+   * - input port to its register (169 on ``bc_data``)
+     - 203
+     - 17.6
+   * - scan chains (58 after ``scan_in``)
+     - 173
+     - 13.4
+   * - outputs and reset
+     - 15
+     - 1.2
+
+The memory inputs need them because every memory is clocked 53 to 62 ps after
+the registers that drive its inputs at FF (39 to 52 ps at slow). Its clock
+buffer, a BUFx4, takes 57 ps to drive the two clock pins' 50 fF, where a leaf
+buffer of the tree takes 21 ps. The tile's list of barred cells names the HB
+cells with every other fractional drive, so its hold repair used BUFx2 (974)
+and BUFx4 (755) and only 52 HB cells. The top bars none of them.
+
+What the grade adds
+^^^^^^^^^^^^^^^^^^^
+
+Every figure here is an estimate. Flops are counted at 0.3648 um2 each, the
+mean of the tile's 4,015.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Flops
+     - Area (um2)
+     - Basis
+   * - Loop's sixth stage: shifted ``d`` (33), ``C`` for the add (32),
+       write word (7), memory select, half and diagonal (3), dither carry
+       and valid (2), in each of 4 lanes
+     - +308
+     - +112.3
+     - mean flop
    * - ``square_entry``, 16 in each lane
-     - 64
+     - +64
+     - +23.3
+     - mean flop
    * - Deviation squares' valid, 2 in each lane
-     - 8
-   * - Accumulators' carries
-     - 3
-   * - Multipliers' stage 1, two rows instead of three slice products
-     - about -36
+     - +8
+     - +2.9
+     - mean flop
+   * - Accumulators' carries (3) and one more stage of the sweep's end
+       flag for ``sum_valid`` (1)
+     - +4
+     - +1.5
+     - mean flop
+   * - Multipliers' stage 1 registers, two rows instead of three slice
+       products
+     - -36
+     - -13.1
+     - at most 63 flops against 66, 12 multipliers
+   * - Multipliers' adders. Stage 1 gains about 59 full adders (a Dadda
+       reduction takes 196 for the 16 x 16 array and 137 for the three
+       slices) and loses the slices' three carry-propagate adds, and stage 2
+       loses its row of full adders.
+     -
+     - -65.2
+     - the two forms synthesised alone at 909 ps: 77.9 against 79.8 um2 of
+       logic for ``u_product``, 62.6 against 69.8 um2 for a squarer
+   * - Synthesis at 909 ps
+     -
+     - +61.3
+     - release 1.0's RTL against the grade's constraints (run record 015):
+       5,423.7 against 5,362.4 um2, 40.1 um2 of it in the multipliers
+   * - Sums in halves, dither carry from the ``d`` register
+     -
+     - 0
+     - each synthesised alone at 909 ps: -1.6 um2 for a 48-bit sum, and
+       6.8 um2 for the new carry against 7.0 um2 a lane in the carry's fan-in
+       now
+   * - Clock tree for the new flops
+     -
+     - +3.0
+     - 35.0 um2 of tree buffers for 4,015 flops
+   * - ``scan_en`` tree and scan-chain hold cells for the new flops
+     -
+     - +3.1
+     - 22.5 and 13.4 um2 for 4,015 flops
+   * - Hold cells after the split of ``write_entry``
+     -
+     - 0
+     - the memory inputs still need their delay, and the tile's paths
+       between registers hold one hold cell in all
+   * - Hold repair with 30 ps of setup margin
+     -
+     - 0
+     - 75 hold cells lie on paths with less than +30 ps at 909 ps: 25 on
+       ``write_entry``, which the split takes off the squarer, and 50 at the
+       chain ends, which the top's share of ``scan_in`` leaves at +30 ps
    * - Sum
-     - about 350
+     - +348
+     - +129.2
+     -
 
-The tile goes from 4,015 to about 4,365 flops, 219 a chain in 20 chains, and
-the top from 5,973 to about 6,670, within its 24 core and 2 AXI chains of 300.
-At about 0.36 um2 a flop (100 registers in 36 um2 in the lane channel) the
-tile's new flops take about 126 um2, and synthesis at 909 ps adds 1.1% of the
-cells (39 um2), so the routed tile fills (6,092 + 126 + 39) / 11,218 = 55.8%
-of the same core, against 54.3% in release 1.0.
+Synthesis at 909 ps grows the synthesised cells by 2.1%, and cells and
+memories together by 1.1%. With nothing taken back, the grade's routed tile
+would fill 6,216.9 um2 of the core, 55.42%, and miss the check.
 
-The requirements size the tile's outline at 54%, and the grade keeps that
-outline, so the grade's tile is outside the floorplan check's 54% within one
-point. We propose to hold the grade's layout, which also signs off at 1.0 GHz,
-to its planned 55.8% within one point in the fixed outline. That changes a
-stated target, so it must be agreed in the grade's locked limits before any
-RTL work, and until then the grade's placed tile fails that check.
+Area taken back
+^^^^^^^^^^^^^^^
+
+The outline, the pins and the top's floorplan and budgets stay, and the tile
+gets its area back from the hold cells on memory inputs. The memories are
+clocked level with the registers that drive them, so each memory's clock pins
+must arrive within 10 ps of those registers at FF after the tree. The hook
+that hangs each memory on the register tree chooses its tap by arrival instead
+of distance, and its buffer becomes a BUFx12f, which drives 50 fF in 27.7 ps
+at FF against 55.1 ps for the BUFx4. In release 1.0's routed tile, with that
+skew removed and no hold cell (the slack less the delay of its hold cells),
+every memory input keeps at least +6.8 ps of hold at FF and 20 of the 1,294
+keep less than +20 ps, and at slow the least is +78.8 ps. Setup into the
+memory inputs has at least +135 ps at 909 ps, so the 40 to 50 ps that the
+memories move earlier costs no path, and the read paths out of them gain as
+much.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Area (um2)
+     - Core
+     - Basis
+   * - Release 1.0.1's routed tile
+     - 6,087.7
+     - 54.27%
+     - measured
+   * - With the grade's changes
+     - 6,216.9
+     - 55.42%
+     - table above
+   * - Memories clocked level with their registers
+     - -114.0
+     -
+     - 1,395 hold cells (119.7 um2) on memory inputs, about 5% kept for the
+       inputs that the tree leaves short
+   * - Grade, routed
+     - 6,102.9
+     - 54.40%
+     - estimate
+
+That leaves 67 um2 (0.6 point) below 55.0% for more timing repair at 909 ps
+than the 52.7 um2 of release 1.0, whose synthesised logic kept its area
+through the layout. Two reserves follow, each with its own basis.
+
+The first is the hold cell family. The kit's delay per area, from its Liberty
+(RVT, 20 ps input slew, 0.7 fF load, mean of rise and fall):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Area (um2)
+     - Slow (ps)
+     - Fast (ps)
+     - Slow (ps/um2)
+     - Fast (ps/um2)
+   * - BUFx2
+     - 0.0729
+     - 28.9
+     - 16.5
+     - 396
+     - 226
+   * - BUFx4
+     - 0.1021
+     - 37.5
+     - 21.3
+     - 367
+     - 209
+   * - HB1xp67
+     - 0.0583
+     - 32.6
+     - 17.7
+     - 559
+     - 304
+   * - HB2xp67
+     - 0.0729
+     - 49.8
+     - 26.2
+     - 683
+     - 359
+   * - HB3xp67
+     - 0.0875
+     - 68.9
+     - 34.8
+     - 787
+     - 398
+   * - HB4xp67
+     - 0.1021
+     - 89.9
+     - 44.3
+     - 880
+     - 434
+
+The tile's hold cells give 183 ps/um2 at FF as built (25.2 ns in 138.0 um2 on
+the worst hold paths through them), so HB3xp67 and HB4xp67 give the same delay
+in 0.42 to 0.46 of the area. An HB cell costs about 15% more setup at slow for
+each ps of hold at FF than a buffer does, which the memory inputs and
+``bc_data`` can afford. If the tree leaves the memories more than 10 ps late,
+the tile's hold repair may use HB1xp67 to HB4xp67, as the top's 1,661 hold
+cells of release 1.0 do, while port buffers stay plain buffers (Repair
+settings). On all hold cells that takes back about 83 um2, and the routed tile
+reads about 54.7%. With the memories level it takes about 21 um2 more.
+
+The second reserve is a squarer of its own. Of the 256 partial products of a
+16 x 16 square, 120 are pairs that occur twice, so a folded array adds 136
+terms with 78 full adders instead of 196. Synthesised alone at 909 ps it takes
+43.7 um2 of logic against 62.6 um2 for ``cvu_multiplier`` used as a squarer,
+151 um2 (1.35 points) for the eight squarers of a tile. It is not taken at
+once, because the routed tile would then fall to about 53.0%, the check's
+lower bound.
+
+Placement
+^^^^^^^^^
+
+Placement to routing adds 1.71 points in release 1.0 (52.56% placed in run
+015's rebuild, whose routed tile is the same, and 54.27% routed), of which
+1.35 are hold cells and 0.32 the tree. With the memories level the grade adds
+about 0.73 point, so the floorplan check's growth of 1.7 points becomes 0.7
+for the grade, and its placed tile is held to 53.3% within one point (52.3 to
+54.3%), which matches 53.0 to 55.0% routed. The estimate for the grade's
+placed tile is 53.67%. The first placed tile of the grade decides:
+
+- Between 52.3 and 54.3%, the route stands. The memory clock skew and the
+  hold cells are then measured after the tree, and the HB reserve is taken if
+  the memories are more than 10 ps late.
+- Above 54.3% and at most 55.6%, the squarers take the folded array before
+  the grade's RTL freeze, and the tile is placed again.
+- Above 55.6%, below 52.3%, or still above 54.3% with the folded squarers,
+  the tile's outline is derived again at 1.5:1 and 54% from that placed tile
+  and its measured growth. The top's floorplan, channels and outline, the
+  tile's pins and M6 bands, and the tile's port budgets then follow it, and
+  the die-area goal is set at the grade's RTL freeze.
+
+The routed tile is therefore held to 54% within one point, as in release 1.0,
+and the grade's locked limits need no change.
