@@ -1358,7 +1358,10 @@ What the grade adds
 ^^^^^^^^^^^^^^^^^^^
 
 Every figure here is an estimate. Flops are counted at 0.3648 um2 each, the
-mean of the tile's 4,015.
+mean of the tile's 4,015. A figure "synthesised alone" comes from a trial
+synthesis of a sketch of that one block at 909 ps. The sketches are not part of
+the repository and cannot be run from it, and the grade's first synthesis
+replaces their figures.
 
 .. list-table::
    :header-rows: 1
