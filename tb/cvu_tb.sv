@@ -647,6 +647,16 @@ module cvu_tb;
   int axi_response_delay = 0;
   bit axi_late_reset = 1'b0;
 
+  // Edges of rst_n low up to and including the one that accepted the last
+  // write, 0 when rst_n was high on it
+  int write_reset_edges = 0;
+
+  always @(posedge axi_clk) begin
+    if (s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1 && s_axi_wvalid === 1'b1 && s_axi_wready === 1'b1) begin
+      write_reset_edges <= (rst_n === 1'b0) ? core_low_edges + 1 : 0;
+    end
+  end
+
   // The master gives up once its own reset has acted. With axi_late_reset
   // it goes on for the first edges, as a master whose reset comes later.
   function automatic bit axi_master_in_reset();
@@ -1713,6 +1723,126 @@ module cvu_tb;
     wait_core_ready();
   endtask
 
+  // MBIST_START with rst_n held low: refused, and STATUS shows only the core
+  // reset beside the bits that were there before
+  task automatic refused_start_in_reset(input logic [31:0] kept, input string what);
+    logic [31:0] status;
+    logic [1:0] response;
+    bit completed;
+
+    axi_write(AddrCommand, CommandMbistStart, 4'hF, response, completed);
+    if (write_reset_edges <= ResetActCycles) begin
+      fail($sformatf("MBIST_START %s accepted on edge %0d of rst_n low, not inside the core reset",
+                     what, write_reset_edges));
+    end
+    if (!completed || response !== RespSlverr) begin
+      fail($sformatf("MBIST_START in a core reset %s answered %s", what, response_name(response)));
+    end
+    read_status(status);
+    if (rst_n !== 1'b0 || status !== (kept | (32'h1 << StatusCoreReset))) begin
+      fail($sformatf("STATUS 0x%08h after MBIST_START in a core reset %s, expected 0x%08h",
+                     status, what, kept | (32'h1 << StatusCoreReset)));
+    end
+  endtask
+
+  // MBIST_START while rst_n is low, in both modes, then at each edge around
+  // the fall of rst_n in mbist mode. Once the reset has surely acted a start
+  // is refused and changes nothing, a start taken before the fall is ended by
+  // the reset with MBIST_DONE low, and one taken in between may be either.
+  // A start after the reset then runs to its end.
+  task automatic mbist_start_in_reset();
+    logic [31:0] kept;
+    logic [31:0] status;
+    logic [31:0] expected;
+    logic [1:0] response;
+    bit completed;
+    int edges;
+    bit [15:0] edges_seen;
+    int first_refused;
+    int last_accepted;
+    longint cycles;
+    logic [71:0] flags;
+
+    // Held reset, with mbist_mode high, low and high again
+    read_status(kept);
+    hold_core_reset(1'b1);
+    refused_start_in_reset(kept, "in mbist mode");
+    @(negedge clk);
+    mbist_mode <= 1'b0;
+    wait_cycles(CoreResetCycles);
+    refused_start_in_reset(kept, "in func mode");
+    @(negedge clk);
+    mbist_mode <= 1'b1;
+    wait_cycles(CoreResetCycles);
+    refused_start_in_reset(kept, "in mbist mode after func");
+    release_core_reset();
+    read_check(AddrStatus, kept, RespOkay, "STATUS after starts refused in a core reset");
+
+    // Around the fall of rst_n
+    // The write is driven 14 cycles after the start and rst_n falls after
+    // fall cycles, so the write lands on every edge from the thirteenth of
+    // the reset down to the first, and on three edges before it.
+    edges_seen = '0;
+    first_refused = 16;
+    last_accepted = -1;
+    for (int fall = 4; fall < 20; fall++) begin
+      read_status(kept);
+      axi_edge();
+      fork
+        begin
+          repeat (6) begin
+            axi_edge();
+          end
+          axi_write(AddrCommand, CommandMbistStart, 4'hF, response, completed);
+        end
+        begin
+          wait_cycles(fall);
+          rst_n <= 1'b0;
+          wait_cycles(2 * CoreResetCycles);
+          rst_n <= 1'b1;
+        end
+      join
+      edges = write_reset_edges;
+      if (!completed || !(response === RespOkay || response === RespSlverr)) begin
+        fail($sformatf("MBIST_START on edge %0d of a core reset not answered", edges));
+      end
+      if (edges > ResetActCycles && response !== RespSlverr) begin
+        fail($sformatf("MBIST_START on edge %0d of a core reset answered %s", edges, response_name(response)));
+      end
+      if (edges == 0 && response !== RespOkay) begin
+        fail($sformatf("MBIST_START before a core reset answered %s", response_name(response)));
+      end
+      if (edges < 16) begin
+        edges_seen[edges] = 1'b1;
+      end
+      if (response === RespSlverr && edges < first_refused) begin
+        first_refused = edges;
+      end
+      if (response === RespOkay && edges > last_accepted) begin
+        last_accepted = edges;
+      end
+      wait_core_ready();
+      expected = (response === RespOkay) ? 32'h0 : kept;
+      read_status(status);
+      if (status !== expected) begin
+        fail($sformatf("STATUS 0x%08h after MBIST_START on edge %0d of a core reset answered %s, expected 0x%08h",
+                       status, edges, response_name(response), expected));
+      end
+    end
+    if (!edges_seen[0] || !edges_seen[ResetActCycles + 1] || !edges_seen[ResetActCycles + 2]) begin
+      fail($sformatf("MBIST_START landed on edges %b of a core reset", edges_seen));
+    end
+    $display("MBIST_START around the fall of rst_n: refused from edge %0d on, accepted up to edge %0d",
+             first_refused, last_accepted);
+
+    // A start after the reset
+    mbist_run(cycles, flags);
+    if (cycles > MbistCyclesLimit) begin
+      fail($sformatf("March run after starts in a core reset took %0d cycles", cycles));
+    end
+    check_flags(flags, '0, "run after starts in a core reset");
+  endtask
+
   // MBIST: a clean run over all 72 memories, then func
   task automatic run_mbist();
     longint cycles;
@@ -1732,6 +1862,7 @@ module cvu_tb;
       fail($sformatf("March run took %0d cycles, limit %0d", cycles, MbistCyclesLimit));
     end
     check_flags(flags, '0, "clean run");
+    mbist_start_in_reset();
 
     // Core reset in each cycle after MBIST_START: the run ends without MBIST_DONE
     for (int offset = 0; offset < 8; offset++) begin

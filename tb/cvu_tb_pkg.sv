@@ -39,6 +39,9 @@ package cvu_tb_pkg;
   localparam int ModePinDelayCycles = 8;
   localparam int AxiResetCycles = 8;
 
+  // Cycles after its pin falls by which a reset has surely taken effect
+  localparam int ResetActCycles = 3;
+
   // Timing limits from the interface
   localparam int SnapshotStartLimit = 96;
   localparam int TickCyclesLimit = 1024;
