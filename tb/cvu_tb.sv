@@ -1211,7 +1211,7 @@ module cvu_tb;
   // Snapshot: before the first tick, between ticks, and right after a tick whose delta changed
   task automatic run_snapshot();
     logic [31:0] status;
-    longint last_beat;
+    longint tick_seen;
     longint latency;
     logic [BeatBits-1:0] any_bits;
 
@@ -1250,18 +1250,25 @@ module cvu_tb;
     check_status_bit(StatusSnapBusy, 1'b0, "after a snapshot");
 
     // Requested during the sweep of tick 3, so it must carry tick 3's delta and mu
+    // The end of the sweep is not seen at the ports, but it comes before
+    // TICK_COUNT shows the tick, so the first beat is timed from that read.
     push_tick(2);
     wait_ingress_idle(2000);
-    last_beat = ingress_last_cycles[$];
     wait_cycles(24);
     load_snapshot("delta_step", 3);
     arm_snapshot(1'b0, 1'b0);
     write_check(AddrCommand, CommandSnapshot, 4'hF, RespOkay, "snapshot during a sweep");
-    wait_snapshot_done(2 * SnapshotBeats);
-    latency = snap_first_valid_cycle - last_beat;
-    $display("first beat %0d cycles after the last beat of the tick", latency);
-    if (latency > SweepCycles + SnapshotStartLimit + 96) begin
-      fail($sformatf("first beat %0d cycles after the tick's last beat", latency));
+    fork
+      wait_snapshot_done(2 * SnapshotBeats);
+      begin
+        wait_tick_count(3, 2000);
+        tick_seen = read_accept_cycle;
+      end
+    join
+    latency = snap_first_valid_cycle - tick_seen;
+    $display("first beat %0d cycles after TICK_COUNT showed the tick", latency);
+    if (latency > SnapshotStartLimit) begin
+      fail($sformatf("first beat %0d cycles after TICK_COUNT showed the tick swept during the request", latency));
     end
     check_results(3);
     read_status(status);
