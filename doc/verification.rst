@@ -35,7 +35,8 @@ the testbench that lowered ``mbist_mode`` 4 cycles into the reset did.
      - ``tick_cycles`` 512 (at most 512)
    * - ``snapshot``
      - a snapshot before any tick, one right after a tick whose delta
-       differs from the one before, and one requested during a sweep; the
+       differs from the one before, and one requested during a sweep, its
+       first beat timed from ``TICK_COUNT`` (see Latencies below); the
        last beat held 1, 3 and 80 cycles with ``out_ready`` falling as
        ``out_last`` shows (status and a refused ``SNAPSHOT`` during the
        hold), and two snapshots with ``out_ready`` toggling every cycle
@@ -57,9 +58,10 @@ the testbench that lowered ``mbist_mode`` 4 cycles into the reset did.
      -
    * - ``mbist``
      - a March run over all 72 memories, the flags read over AXI4-Lite,
-       resets around the run, ``MBIST_START`` in each of the 12 cycles after
-       a core reset (refused, or a run with no early ``MBIST_DONE``), then a
-       functional run against the model
+       ``MBIST_START`` while ``rst_n`` is low (below), resets around the
+       run, ``MBIST_START`` in each of the 12 cycles after a core reset
+       (refused, or a run with no early ``MBIST_DONE``), then a functional
+       run against the model
      - ``mbist_cycles`` 5,776 (at most 50,000)
    * - ``mbist_fault``
      - all 72 memories faulty (all 72 flags), then one fault in each tile
@@ -85,6 +87,139 @@ the testbench that lowered ``mbist_mode`` 4 cycles into the reset did.
        to show every entry's rounding) and 15, returns of -32768 everywhere,
        ``S_off`` of 0
      -
+
+Starts during a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``mbist`` run writes ``MBIST_START`` while ``rst_n`` is low. First the
+reset is held: the write is refused in ``mbist`` mode, again after
+``mbist_mode`` has fallen inside the reset, and again after it has risen, and
+each time ``STATUS`` shows ``CORE_RESET`` beside the bits of the run before
+(``MBIST_DONE``). Then ``rst_n`` falls in each of 16 cycles around a write,
+so that the write lands on every edge from the thirteenth of the reset down
+to the first, and three times before the fall. The testbench records on
+which edge of ``rst_n`` low each write was taken. Interface lets the reset act two or three cycles after the
+pin falls, so a write taken on the fourth edge or later must be answered
+with ``SLVERR`` and leave ``STATUS`` as it was. A write taken before the fall
+must be accepted, and the reset then ends its run with ``MBIST_DONE`` low.
+On the second and third edges either outcome is allowed. The run fails
+unless writes landed before the fall and on the fourth and fifth edges, which
+are the two phases of ``axi_clk``. A March run started after the last of
+these resets must then end with no flag. The RTL refuses from the third edge
+on.
+
+At the speed grade the path of the core reset into the AXI registers misses
+by 84.8 ps (Specification, Top: crossings into the AXI domain). A register on
+it is the obvious RTL fix, and the specification rejects it. We made a copy of the RTL
+whose start decode takes the core reset through one ``axi_clk`` register.
+Every run of the testbench without this case passes on it. With the case the
+``mbist`` run fails with ``MBIST_START on edge 4 of a core reset answered
+OKAY``.
+
+Latencies
+~~~~~~~~~
+
+The speed grade lengthens latencies inside the top (Specification, Cycles at
+the ports). delta is ready 30 cycles after the sweep instead of 26, the first
+beat leaves 65 cycles after it instead of 60, the snapshot round trip grows
+from 16 to 17 cycles and the egress FIFO from 18 to 19 beats, and the sums
+arrive a cycle later. We read every check of the testbench for a figure that
+rests on one of these. None compares a latency with the design's own value.
+The checks that count cycles hold the design to a bound of Interface, and the
+waits that place stimulus leave room for the added cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check (run)
+     - Bound in Interface
+     - Verdict
+   * - 4,096 cycles from first to last beat with ``out_ready`` high
+       (``snapshot``)
+     - ``FIGURE snapshot_cycles``
+     - kept, fails an egress FIFO shorter than its round trip
+   * - first beat at most 96 cycles after a request with no sweep (every
+       run but ``stalls``)
+     - 96 cycles after the request
+     - kept
+   * - first beat of the snapshot requested during a sweep (``snapshot``)
+     - 96 cycles after the end of the sweep
+     - changed, below
+   * - ready and valid low from the fifth edge of a reset, and on the first
+       two edges after it
+     - a reset acts two or three cycles after its pin moves
+     - kept
+   * - ``MBIST_START`` refused from the fourth edge of a core reset
+       (``mbist``)
+     - the same
+     - new
+   * - ``SNAP_BUSY`` low in the first read after the last beat
+       (``snapshot``)
+     - the completion reaches the AXI side within two cycles (the
+       ``SNAP_ABORT`` rule)
+     - kept
+   * - ``tick_cycles`` and ``mbist_cycles``
+     - 1,024 and 50,000 cycles
+     - kept
+   * - bad ticks inside a sweep (``framing``), a check of the stimulus
+     - none, the sweep is bounded by the release of its bank or by
+       ``TICK_COUNT``
+     - kept, 10 cycles to spare with the grade's 3 more to the bank's
+       release
+   * - stimulus 24 cycles (``snapshot``) and 40 cycles (``axi``) after a
+       tick's last beat, to land in its sweep
+     - none, the sweep starts 7 cycles after the last beat
+     - kept, the grade does not change the ingress or the tick control
+   * - stimulus 128 cycles (``framing``) and 150 cycles (``axi``) after a core
+       reset, past the memory clear
+     - the clear's 128 cycles
+     - kept, the clear holds sweeps and snapshots off for 136 cycles in the
+       RTL and in the grade's plan
+
+The ``snapshot`` run used to time the first beat of the snapshot requested
+during a sweep from the tick's last beat, against 512 + 96 + 96 cycles. The
+second 96 was an allowance for the start of the sweep, which Interface does
+not bound, and it let the first beat come about 180 cycles after the sweep's
+end. The end of a sweep is not seen at the ports, but a tick is counted in
+``TICK_COUNT`` only after its sweep has ended. The run now polls
+``TICK_COUNT`` while the snapshot streams and fails when the first beat
+comes more than 96 cycles after the read that shows the tick. On the RTL it
+comes 16 cycles after that read.
+
+We checked the testbench on copies of the RTL that add the grade's
+latencies at the ports, and on copies that hold the read credits back
+further. The first beat is counted from the end of the tick control's sweep
+count, with a probe in the copies' testbench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy of the RTL
+     - First beat after the sweep
+     - Testbench
+   * - as committed
+     - 62 cycles
+     - all runs pass
+   * - sums 3 cycles later, divide 1 cycle later, a fourth scaler stage
+       (round trip 17, FIFO 19)
+     - 67 cycles
+     - all runs pass
+   * - the same, with credits held 29 cycles longer
+     - 96 cycles
+     - all runs pass
+   * - the same, with credits held 90 cycles longer
+     - 157 cycles
+     - ``snapshot`` fails with ``first beat 103 cycles after TICK_COUNT
+       showed the tick swept during the request``. The old check passed it
+       (676 cycles after the tick's last beat).
+
+The new check does not see a delay before the divide ends, because
+``TICK_COUNT`` moves with delta. A snapshot requested while the memory clear
+runs, right after a core reset, leaves its first beat 152 to 156 cycles after
+the request (``reset_cross``, with a print in a copy of the testbench). That is beyond the
+96 cycles that Interface gives a request with no sweep in progress, and
+Interface does not say that a snapshot waits for the clear. No run bounds the
+first beat of such a request.
 
 Coverage and mutants
 --------------------
