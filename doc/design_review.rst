@@ -192,7 +192,8 @@ been made yet are marked planned.
      - ``framing`` (ticks of 1 to 32 beats between good ticks, and a tick of
        10 beats during the previous tick's sweep, results against the model)
 
-Three more faults were found by running the design rather than by review.
+Four more faults were found by running the design or reading the testbench
+rather than by review.
 
 .. list-table::
    :header-rows: 1
@@ -229,6 +230,17 @@ Three more faults were found by running the design rather than by review.
      - setup at sign-off, ``snapshot`` (4,096 cycles with ``out_ready``
        high), ``stalls`` (``out_ready`` toggling every cycle and low on
        ``out_last``)
+   * - B4
+     - A snapshot requested right after a core reset waits for the memory
+       clear, and its first beat left 152 to 156 cycles after the request.
+       Interface allowed 96 cycles after a request with no sweep in progress
+       and did not mention the clear. No run requested a snapshot then.
+     - low
+     - Interface now says what the design does: the clear ends at most 140
+       cycles after ``rst_n`` rises, and a snapshot requested before then
+       starts after it, with its first beat at most 96 cycles after the
+       clear ends. The RTL is unchanged.
+     - ``reset_core`` (snapshot requested in the clear)
 
 One further point was a correction of an estimate, not a fault. The top
 will likely need 20,000 to 23,000 cells (the egress FIFO, the chain registers

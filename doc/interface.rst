@@ -52,7 +52,8 @@ too. A core reset:
   generators;
 - stops a March run, clears the tiles' fail flags and ``mbist_done``;
 - clears the covariance memories to zero after it ends (128 cycles), before
-  the first sweep.
+  the first sweep or snapshot. The clear ends at most 140 ``clk`` cycles
+  after ``rst_n`` rises.
 
 The AXI registers (``CTRL``, the sticky ``STATUS`` bits and the
 ``MBIST_FAIL`` copies) keep their values through a core reset.
@@ -157,7 +158,10 @@ in progress, and a sweep in progress completes first. If a sweep and a
 snapshot could both start in the same cycle, the snapshot starts first.
 Sweeps wait until the snapshot has ended, while ingress goes on filling the
 free bank. The first beat leaves at most 96 cycles after the end of the
-sweep in progress, or after the request if no sweep was in progress.
+sweep in progress, or after the request if no sweep was in progress. A
+snapshot requested after a core reset, before the memory clear has ended,
+starts after the clear, and its first beat leaves at most 96 cycles after the
+clear ends.
 
 Update and sums
 ---------------
