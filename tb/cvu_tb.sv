@@ -1999,6 +1999,95 @@ module cvu_tb;
     check_flags(flags, expected, "after func ticks");
   endtask
 
+  // Core reset with the memories holding entries, then SNAPSHOT taken delay
+  // cycles after rst_n rises, or as early as the AXI side takes it when delay
+  // is 0. The snapshot must be all zero and start after the clear.
+  task automatic clear_snapshot_check(input int delay);
+    logic [1:0] response;
+    bit completed;
+    longint release_cycle;
+    longint request_cycle;
+    longint start_limit;
+    int refused;
+
+    core_reset(CoreResetCycles);
+    release_cycle = cycle;
+    arm_snapshot(1'b1, 1'b0);
+
+    // Requests start once the reset has ended in the core. Only the earliest
+    // may be refused, while the AXI side still sees the reset.
+    refused = 0;
+    if (delay == 0) begin
+      wait_cycles(ResetActCycles);
+      forever begin
+        axi_write(AddrCommand, CommandSnapshot, 4'hF, response, completed);
+        if (!completed || !(response === RespOkay || response === RespSlverr)) begin
+          fail("SNAPSHOT after a core reset not answered");
+        end
+        if (response === RespOkay) begin
+          break;
+        end
+        refused = refused + 1;
+        if (cycle - release_cycle >= ClearEndCycles) begin
+          fail($sformatf("SNAPSHOT refused until %0d cycles after rst_n rose", cycle - release_cycle));
+        end
+      end
+    end else begin
+      wait_cycles(delay);
+      write_check(AddrCommand, CommandSnapshot, 4'hF, RespOkay, "snapshot request after a core reset");
+    end
+    request_cycle = write_accept_cycle;
+    if (delay < ClearEndCycles && request_cycle - release_cycle >= ClearEndCycles) begin
+      fail($sformatf("SNAPSHOT meant for the clear taken %0d cycles after rst_n rose", request_cycle - release_cycle));
+    end
+
+    while (!snap_done) begin
+      @(negedge clk);
+      if (cycle - request_cycle > 2 * SnapshotBeats) begin
+        fail($sformatf("snapshot requested %0d cycles after rst_n rose ended after %0d of %0d beats",
+                       request_cycle - release_cycle, snap_beats, SnapshotBeats));
+      end
+    end
+    $display("SNAPSHOT taken %0d cycles after rst_n rose (%0d refused before): first beat %0d cycles after rst_n rose, %0d after the request",
+             request_cycle - release_cycle, refused, snap_first_valid_cycle - release_cycle,
+             snap_first_valid_cycle - request_cycle);
+
+    // Contents. The monitor holds out_last to beat 4,095 and refuses any
+    // beat after it.
+    if (snap_errors > 0) begin
+      fail($sformatf("snapshot requested %0d cycles after rst_n rose has %0d non-zero beats",
+                     request_cycle - release_cycle, snap_errors));
+    end
+
+    // The reset ends two cycles after the pin at the earliest and the clear
+    // takes 128 cycles, so an earlier beat comes from a snapshot that started
+    // inside the clear. Its reads can trail the clear's writes and still show
+    // zeros.
+    if (snap_first_valid_cycle - release_cycle < 2 + MemoryClearCycles) begin
+      fail($sformatf("first beat of the snapshot requested %0d cycles after rst_n rose came %0d cycles after it, before the clear can have ended (%0d)",
+                     request_cycle - release_cycle, snap_first_valid_cycle - release_cycle, 2 + MemoryClearCycles));
+    end
+
+    // Upper bound from the later of the clear's end and the request
+    start_limit = release_cycle + ClearEndCycles;
+    if (request_cycle > start_limit) begin
+      start_limit = request_cycle;
+    end
+    start_limit = start_limit + SnapshotStartLimit;
+    if (snap_first_valid_cycle > start_limit) begin
+      fail($sformatf("first beat of the snapshot requested %0d cycles after rst_n rose came %0d cycles after it, limit %0d",
+                     request_cycle - release_cycle, snap_first_valid_cycle - release_cycle,
+                     start_limit - release_cycle));
+    end
+
+    check_status_bit(StatusSnapBusy, 1'b0, "after a snapshot requested in the clear");
+    check_status_bit(StatusSnapAbort, 1'b0, "after a snapshot requested in the clear");
+
+    // Entries again for the next reset
+    push_resync();
+    run_ticks(1, 2);
+  endtask
+
   // Core reset alone: in mid-tick with the source not reset, and in mid-snapshot
   task automatic run_reset_core();
     logic [31:0] data;
@@ -2079,6 +2168,16 @@ module cvu_tb;
     if (core_onset_checks == 0) begin
       fail("no core reset fell while in_ready was high");
     end
+
+    // SNAPSHOT during the memory clear, each after ticks 1 and 2 have made
+    // the entries non-zero (mu is the diagonal's mean)
+    if (case_mu(2) == 0) begin
+      fail("delta_step gives mu 0 after tick 2");
+    end
+    clear_snapshot_check(0);
+    clear_snapshot_check(ClearEndCycles / 2);
+    clear_snapshot_check(ClearEndCycles - 8);
+    clear_snapshot_check(ClearEndCycles + 10);
   endtask
 
   // AXI reset alone in mid-traffic, and both resets together at minimum length

@@ -47,6 +47,7 @@ package cvu_tb_pkg;
   localparam int TickCyclesLimit = 1024;
   localparam int MbistCyclesLimit = 50000;
   localparam int MemoryClearCycles = 128;
+  localparam int ClearEndCycles = 140;
 
   // Bench limits
   localparam int MaxTicks = 16;
