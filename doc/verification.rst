@@ -69,7 +69,8 @@ the testbench that lowered ``mbist_mode`` 4 cycles into the reset did.
      -
    * - ``reset_core``
      - a core reset in mid-tick and in mid-snapshot, an access in the first
-       cycle after it, the cycle in which it takes effect
+       cycle after it, the cycle in which it takes effect, and ``SNAPSHOT``
+       requested during the memory clear after a core reset (below)
      -
    * - ``reset_axi``
      - an AXI reset during a sweep, during a snapshot and with a response
@@ -145,6 +146,11 @@ waits that place stimulus leave room for the added cycles:
    * - first beat of the snapshot requested during a sweep (``snapshot``)
      - 96 cycles after the end of the sweep
      - changed, below
+   * - first beat of a snapshot requested during the memory clear
+       (``reset_core``)
+     - 96 cycles after the clear, which ends at most 140 cycles after
+       ``rst_n`` rises
+     - new, below
    * - ready and valid low from the fifth edge of a reset, and on the first
        two edges after it
      - a reset acts two or three cycles after its pin moves
@@ -216,10 +222,83 @@ count, with a probe in the copies' testbench:
 The new check does not see a delay before the divide ends, because
 ``TICK_COUNT`` moves with delta. A snapshot requested while the memory clear
 runs, right after a core reset, leaves its first beat 152 to 156 cycles after
-the request (``reset_cross``, with a print in a copy of the testbench). That is beyond the
-96 cycles that Interface gives a request with no sweep in progress, and
-Interface does not say that a snapshot waits for the clear. No run bounds the
-first beat of such a request.
+the request (``reset_cross``, with a print in a copy of the testbench). That
+was beyond the 96 cycles that Interface gave a request with no sweep in
+progress. Interface now says that such a snapshot starts after the clear, and
+``reset_core`` bounds it as described next.
+
+Snapshots in the memory clear
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the end of the ``reset_core`` run the memories hold the entries of two
+ticks, whose ``MU`` from the model is not 0. A core reset follows, then
+``COMMAND.SNAPSHOT``, and this is done four times, with the request taken 6,
+73, 135 and 153 cycles after ``rst_n`` rises. The first is the earliest write
+that the testbench issues once the reset has surely ended in the core, three
+cycles after the pin, and the AXI side took it at once. The last lands after
+the 140 cycles within which Interface ends the clear. Ticks 1 and 2 are sent
+again after each snapshot.
+
+Each snapshot must have 4,096 beats, all zero. Its first beat must leave at
+most 96 cycles after the later of the request and the clear's bound, which is
+236 cycles after ``rst_n`` rises for the first three. The first beat must also
+leave no sooner than 130 cycles after ``rst_n`` rises, because the reset ends
+two cycles after the pin at the earliest and the clear takes 128 cycles.
+
+The lower bound is what catches a snapshot that starts inside the clear. The
+zero check can't, on this design. The clear writes one word of every memory
+per cycle in row order, and the snapshot reads a word of tile 0's memories
+every four cycles, also in row order, so once the clear has begun the reads
+never overtake it and the snapshot shows zeros anyway.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request after ``rst_n`` rises
+     - First beat after ``rst_n`` rises
+     - First beat after the request
+     - Bound after ``rst_n`` rises
+   * - 6 cycles
+     - 158 cycles
+     - 152 cycles
+     - 130 to 236
+   * - 73 cycles
+     - 158 cycles
+     - 85 cycles
+     - 130 to 236
+   * - 135 cycles
+     - 158 cycles
+     - 23 cycles
+     - 130 to 236
+   * - 153 cycles
+     - 174 cycles
+     - 21 cycles
+     - 130 to 249
+
+Each check failed on a copy of the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy of the RTL
+     - Testbench
+   * - ``snapshot_start`` without ``!clear_busy`` (``cvu_tick_control``)
+     - ``reset_core`` fails with ``first beat of the snapshot requested 6
+       cycles after rst_n rose came 27 cycles after it, before the clear can
+       have ended (130)``. Every other run passes.
+   * - ``TileClearCycles`` of 240 instead of 136, so the clear ends about
+       100 cycles late
+     - ``reset_core`` fails with ``first beat of the snapshot requested 6
+       cycles after rst_n rose came 262 cycles after it, limit 236``.
+       ``framing`` fails too, on its own check that a bad tick lands inside
+       a sweep.
+   * - the first copy, with the clear also running from word 127 down
+       (``cvu_tile``)
+     - ``reset_core`` fails earlier, on the snapshot requested in the first
+       cycle after a reset (``snapshot has 98 wrong beats``), and
+       ``reset_cross`` fails too. A copy of the testbench that makes these
+       requests first fails with ``snapshot requested 7 cycles after rst_n
+       rose has 96 non-zero beats``.
 
 Coverage and mutants
 --------------------
