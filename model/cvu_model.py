@@ -75,6 +75,29 @@ def shrinkage(s_dev, s_off, k):
     return min(ONE, (s_dev << 15) // (((1 << (k + 1)) - 1) * s_off))
 
 
+# Tile accumulators
+# Each tile adds one term a cycle, the sum over its lanes of one row and column
+# group, in sweep order. The speed grade splits the accumulators into halves
+# and carries between them one cycle late, so the carry of the last add is the
+# one that has to be resolved after the sweep.
+TILES = ASSETS // TILE_ROWS
+SUM_SPLIT = 24
+TRACE_SPLIT = 18
+
+
+def sweep_terms(entries):
+    """Terms of each tile's accumulator in sweep order, one row per tile."""
+    groups = entries.reshape(TILES, TILE_ROWS, ASSETS // LANES, LANES).sum(axis=3)
+    return groups.reshape(TILES, UPDATES_PER_TICK)
+
+
+def last_carry(terms, split):
+    """Carry out of bit split - 1 on the last add of each row of terms."""
+    mask = (1 << split) - 1
+    before = terms[:, :-1].sum(axis=1)
+    return ((before & mask) + (terms[:, -1] & mask)) >> split
+
+
 class Core:
     """Covariance state, dither generators and the per-tick results of the core domain."""
 
@@ -109,12 +132,15 @@ class Core:
             c_new = wrap32(self.c + ((d + self.dither(k)) >> k))
         self.steps += UPDATES_PER_TICK
 
-        # Sums
+        # Sums, with each entry's terms kept for the tiles' accumulators
         h_dev = high_half(saturate32(d))
-        h_off = high_half(c_new)[~DIAGONAL]
-        self.s_dev = int(np.sum(h_dev * h_dev)) & MASK48
-        self.s_off = int(np.sum(h_off * h_off)) & MASK48
-        self.trace = int(np.sum(np.diagonal(c_new)))
+        h_off = np.where(DIAGONAL, 0, high_half(c_new))
+        self.deviation_squares = h_dev * h_dev
+        self.offdiagonal_squares = h_off * h_off
+        self.trace_terms = np.where(DIAGONAL, c_new, 0)
+        self.s_dev = int(np.sum(self.deviation_squares)) & MASK48
+        self.s_off = int(np.sum(self.offdiagonal_squares)) & MASK48
+        self.trace = int(np.sum(self.trace_terms))
 
         # Shrinkage target and intensity
         self.mu = self.trace >> 7
@@ -122,6 +148,12 @@ class Core:
 
         self.c = c_new
         self.ticks = (self.ticks + 1) & MASK32
+
+    def tile_carries(self):
+        """Carry out of each tile's lower half on the last add of the sweep (S_dev, S_off, trace)."""
+        return (last_carry(sweep_terms(self.deviation_squares), SUM_SPLIT),
+                last_carry(sweep_terms(self.offdiagonal_squares), SUM_SPLIT),
+                last_carry(sweep_terms(self.trace_terms), TRACE_SPLIT))
 
     def snapshot_entries(self):
         target = np.where(DIAGONAL, self.delta * self.mu, 0)

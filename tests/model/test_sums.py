@@ -2,6 +2,7 @@
 
 import random
 
+import numpy as np
 import pytest
 
 import cvu_model as model
@@ -95,3 +96,29 @@ def test_deviation_saturates():
     x[0] = -32768
     core.tick(x, 1)
     assert core.s_dev == 32767**2
+
+
+def test_tile_terms_add_up():
+    # The tiles' accumulators, term by term in sweep order, give the tick's sums
+    generator = random.Random(7)
+    core = model.Core()
+    for _ in range(2):
+        core.tick([generator.randint(-20000, 20000) for _ in range(128)], 2)
+        terms = [model.sweep_terms(array) for array in
+                 (core.deviation_squares, core.offdiagonal_squares, core.trace_terms)]
+        assert terms[0].shape == (8, 512)
+        assert int(terms[0].sum()) & model.MASK48 == core.s_dev
+        assert int(terms[1].sum()) & model.MASK48 == core.s_off
+        assert int(terms[2].sum()) == core.trace
+
+        # Row 16t + 15, columns 124 to 127 are a tile's last term
+        for tile in range(8):
+            row = 16 * tile + 15
+            assert terms[0][tile, -1] == core.deviation_squares[row, 124:].sum()
+            assert terms[2][tile, -1] == (core.c[127, 127] if tile == 7 else 0)
+
+
+def test_last_carry():
+    terms = np.array([[0xFFFFFF, 1], [0xFFFFFE, 1], [1 << 24, 1 << 24], [0x800000, 0x1800000]])
+    assert model.last_carry(terms, 24).tolist() == [1, 0, 0, 1]
+    assert model.last_carry(np.array([[0x3FFFF, 0, 1]]), 18).tolist() == [1]
