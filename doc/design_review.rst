@@ -344,8 +344,8 @@ as a case to add.
        chain misses by 5.4 ps. The carry now comes from the ``d`` register in
        stage 3, beside the shift, and the dither steps with stage 3.
      - placement timing of stages 2 to 4 at +80 ps (planned), ``workload``
-       (dither matched bit for bit), back-to-back ticks with ``CTRL.K``
-       changed during the first (case to add)
+       (dither matched bit for bit), ``axi`` (case ``k_change``, back-to-back
+       ticks with ``CTRL.K`` changed during the first)
    * - G6
      - Spacing the band's 262 chain wires took all 453 tracks, and the
        fallback of a shield between every pair needs 523, so neither left

@@ -54,7 +54,9 @@ the testbench that lowered ``mbist_mode`` 4 cycles into the reset did.
      -
    * - ``axi``
      - every register, reset values, strobes, every ``SLVERR`` outcome, a
-       read and a write in one cycle, commands in both phases of ``axi_clk``
+       read and a write in one cycle, commands in both phases of ``axi_clk``,
+       ``CTRL.K`` changed in the first of two ticks, with a snapshot between
+       their sweeps and with the sweeps back to back (case ``k_change``)
      -
    * - ``mbist``
      - a March run over all 72 memories, the flags read over AXI4-Lite,

@@ -4,6 +4,7 @@
 import argparse
 import math
 import random
+from collections import namedtuple
 from pathlib import Path
 
 import numpy as np
@@ -61,16 +62,24 @@ def settling(seed):
     return [[clip(scale * x * (1.0 + generator.gauss(0.0, 0.02))) for x in base] for scale in (1.0, 1.0, 0.68)]
 
 
+def nearby_pair(seed):
+    # The second tick stays close to the first, so delta falls well below 1.0 after it
+    generator = random.Random(seed)
+    base = [clip(generator.gauss(0.0, 6000.0)) for _ in range(model.ASSETS)]
+    return [base, [clip(x + generator.gauss(0.0, 600.0)) for x in base]]
+
+
 CASES = [
-    # name, k, returns, snapshots after these ticks
-    ("workload", 5, market(5101, 12), [12]),
-    ("delta_step", 3, delta_step(5102), [0, 2, 3]),
-    ("k0", 0, market(5103, 2), [1, 2]),
-    ("k15", 15, market(5104, 4), [4]),
-    ("k14", 14, market(5107, 3, 0.1), [3]),
-    ("min_returns", 1, [[LOW] * model.ASSETS] * 3, [3]),
-    ("small", 2, small(5106), [3]),
-    ("post_mbist", 2, settling(5111), [3]),
+    # name, k of each tick, returns, snapshots after these ticks
+    ("workload", [5] * 12, market(5101, 12), [12]),
+    ("delta_step", [3] * 3, delta_step(5102), [0, 2, 3]),
+    ("k0", [0] * 2, market(5103, 2), [1, 2]),
+    ("k15", [15] * 4, market(5104, 4), [4]),
+    ("k14", [14] * 3, market(5107, 3, 0.1), [3]),
+    ("min_returns", [1] * 3, [[LOW] * model.ASSETS] * 3, [3]),
+    ("small", [2] * 3, small(5106), [3]),
+    ("post_mbist", [2] * 3, settling(5111), [3]),
+    ("k_change", [3, 9], nearby_pair(5120), [1, 2]),
 ]
 
 
@@ -110,53 +119,77 @@ def scaler_bit_changes(core):
     return changes
 
 
-def run_case(name, k, ticks, snapshots, folder):
+def late_k_results(ticks, ks, late_entries):
+    # Mu after tick 1 and the snapshot after tick 2 when the last updates of
+    # every lane in tick 1 take the k of tick 2
+    first = model.Core()
+    first.tick(ticks[0], ks[0])
+    second = model.Core()
+    second.tick(ticks[0], ks[1])
     core = model.Core()
-    deltas = []
-    mus = []
+    core.c = np.where(model.ORDER >= model.UPDATES_PER_TICK - late_entries, second.c, first.c)
+    core.steps = first.steps
+    mu = int(np.trace(core.c)) >> 7
+    core.tick(ticks[1], ks[1])
+    return mu, core.snapshot_beats()
+
+
+Result = namedtuple("Result", "s_dev s_off trace delta mu carries")
+
+
+def run_case(name, ks, ticks, snapshots, folder):
+    core = model.Core()
     results = []
     snaps = {}
     sensitivity = {"deviation": set(), "scaler": set()}
     if 0 in snapshots:
         snaps[0] = core.snapshot_beats()
-    for number, returns in enumerate(ticks, start=1):
+    for number, (returns, k) in enumerate(zip(ticks, ks), start=1):
         squares = deviation_squares(core, returns)
         core.tick(returns, k)
         sensitivity["deviation"] |= deviation_bit_changes(core, squares, k)
-        deltas.append(core.delta)
-        mus.append(core.mu & model.MASK32)
-        results.append((core.s_dev, core.s_off, core.delta))
+        results.append(Result(core.s_dev, core.s_off, core.trace, core.delta, core.mu, core.tile_carries()))
         if number in snapshots:
             snaps[number] = core.snapshot_beats()
             sensitivity["scaler"] |= scaler_bit_changes(core)
 
     beats = [beat for returns in ticks for beat in model.tick_beats(returns)]
+    deltas = [result.delta for result in results]
+    mus = [result.mu & model.MASK32 for result in results]
     write_lines(folder / f"{name}.ticks.hex", beats, 32)
-    write_lines(folder / f"{name}.info.hex", [k, len(ticks)] + deltas + mus, 8)
+    write_lines(folder / f"{name}.info.hex", [len(ticks)] + ks + deltas + mus, 8)
     for number, snap in snaps.items():
         write_lines(folder / f"{name}.snap_{number}.hex", snap, 32)
-    return results, sensitivity
+    return results, sensitivity, snaps
 
 
-def check(name, results, sensitivity):
+def check(name, ks, ticks, results, sensitivity, snaps):
     # Each case must show the condition it was written for
+    assert len(ks) == len(ticks)
     if name == "k0":
-        assert results[0][2] == model.ONE, "k0 tick 1 must clamp delta"
+        assert results[0].delta == model.ONE, "k0 tick 1 must clamp delta"
     if name == "small":
-        assert all(s_off == 0 and delta == model.ONE for _, s_off, delta in results), "small must keep S_off at 0"
+        assert all(result.s_off == 0 and result.delta == model.ONE for result in results), "small must keep S_off at 0"
     if name == "delta_step":
-        assert results[2][2] != results[1][2], "delta_step must change delta on tick 3"
+        assert results[2].delta != results[1].delta, "delta_step must change delta on tick 3"
     if name == "k14":
         # Delta must stay below 1.0, or the snapshot hides the rounding of every entry
-        assert results[2][2] < model.ONE // 8, "k14 tick 3 must keep delta low"
+        assert results[2].delta < model.ONE // 8, "k14 tick 3 must keep delta low"
     if name == "min_returns":
-        assert all(s_off > 0 for _, s_off, _ in results)
+        assert all(result.s_off > 0 for result in results)
     if name == "post_mbist":
         # Low bits of the squares reach an output only through delta, and low
         # product bits of the scaler only through the rounding of a diagonal entry
-        assert all(delta < model.ONE for _, _, delta in results[1:]), "post_mbist must not clamp delta"
+        assert all(result.delta < model.ONE for result in results[1:]), "post_mbist must not clamp delta"
         assert len(sensitivity["deviation"]) == 32, "post_mbist delta must show bit 0 of every tile and lane"
         assert (1, 6) in sensitivity["scaler"], "post_mbist snapshot must show bit 6 of scaler lane 1"
+    if name == "k_change":
+        # The last entries of tick 1 reach mu through entry (127, 127), and the
+        # snapshot after tick 2 only while delta stays below 1.0
+        assert ks[0] != ks[1] and results[1].delta < model.ONE, "k_change must change k and keep delta low"
+        mu, snap = late_k_results(ticks, ks, 4)
+        assert mu != results[0].mu, "k_change mu must show a late k in tick 1"
+        assert snap != snaps[2], "k_change snapshot must show a late k in tick 1"
 
 
 def main():
@@ -166,11 +199,12 @@ def main():
     arguments = parser.parse_args()
 
     arguments.out.mkdir(parents=True, exist_ok=True)
-    for name, k, ticks, snapshots in CASES:
-        results, sensitivity = run_case(name, k, ticks, snapshots, arguments.out)
-        check(name, results, sensitivity)
-        deltas = " ".join(str(delta) for _, _, delta in results)
-        print(f"{name}: k {k}, {len(ticks)} ticks, delta {deltas}, "
+    for name, ks, ticks, snapshots in CASES:
+        results, sensitivity, snaps = run_case(name, ks, ticks, snapshots, arguments.out)
+        check(name, ks, ticks, results, sensitivity, snaps)
+        deltas = " ".join(str(result.delta) for result in results)
+        k_text = str(ks[0]) if len(set(ks)) == 1 else " then ".join(str(k) for k in ks)
+        print(f"{name}: k {k_text}, {len(ticks)} ticks, delta {deltas}, "
               f"square bit 0 seen in {len(sensitivity['deviation'])} of 32 tile lanes, "
               f"{len(sensitivity['scaler'])} scaler lane bits seen")
 

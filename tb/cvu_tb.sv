@@ -553,7 +553,7 @@ module cvu_tb;
 
   // Model cases
   logic [BeatBits-1:0] case_beats [MaxTicks * BeatsPerTick];
-  logic [31:0] case_info [2 + 2 * MaxTicks];
+  logic [31:0] case_info [1 + 3 * MaxTicks];
   string case_name = "";
   int case_ticks = 0;
   int case_k = 0;
@@ -584,13 +584,13 @@ module cvu_tb;
     if (words < 0) begin
       fail({"can't open ", path});
     end
-    if (words != 2 + 2 * ticks) begin
-      fail($sformatf("%s has %0d words, expected %0d", path, words, 2 + 2 * ticks));
+    if (words != 1 + 3 * ticks) begin
+      fail($sformatf("%s has %0d words, expected %0d", path, words, 1 + 3 * ticks));
     end
-    $readmemh(path, case_info, 0, 1 + 2 * ticks);
-    if (case_info[0] != 32'(k) || case_info[1] != 32'(ticks)) begin
-      fail($sformatf("%s gives k %0d and %0d ticks, expected k %0d and %0d ticks",
-                     path, case_info[0], case_info[1], k, ticks));
+    $readmemh(path, case_info, 0, 3 * ticks);
+    if (case_info[0] != 32'(ticks) || case_info[1] != 32'(k)) begin
+      fail($sformatf("%s gives %0d ticks and k %0d first, expected %0d ticks and k %0d first",
+                     path, case_info[0], case_info[1], ticks, k));
     end
 
     path = {"tests/cases/", name, ".ticks.hex"};
@@ -608,12 +608,16 @@ module cvu_tb;
     case_ticks = ticks;
   endtask
 
+  function automatic logic [31:0] case_tick_k(input int tick);
+    return case_info[tick];
+  endfunction
+
   function automatic logic [31:0] case_delta(input int tick);
-    return case_info[1 + tick];
+    return case_info[case_ticks + tick];
   endfunction
 
   function automatic logic [31:0] case_mu(input int tick);
-    return case_info[1 + case_ticks + tick];
+    return case_info[2 * case_ticks + tick];
   endfunction
 
   task automatic load_snapshot(input string name, input int ticks);
@@ -965,6 +969,13 @@ module cvu_tb;
     read_check(AddrTickCount, 32'(tick), RespOkay, $sformatf("%s tick %0d", case_name, tick));
     read_check(AddrDelta, case_delta(tick), RespOkay, $sformatf("%s delta after tick %0d", case_name, tick));
     read_check(AddrMu, case_mu(tick), RespOkay, $sformatf("%s mu after tick %0d", case_name, tick));
+  endtask
+
+  // With ticks back to back the results of a tick are only briefly the
+  // current ones, so TICK_COUNT is read again after them.
+  task automatic check_current_results(input int tick);
+    check_results(tick);
+    read_check(AddrTickCount, 32'(tick), RespOkay, $sformatf("%s tick %0d still the last after its results", case_name, tick));
   endtask
 
   task automatic check_cleared_results(input string what);
@@ -1653,7 +1664,57 @@ module cvu_tb;
       wait_cycles(phase + 150);
       snapshot_check("", -1, SnapshotStartLimit);
     end
+
+    // CTRL.K changed during the first of two ticks
+    k_change_case(1'b0);
+    k_change_case(1'b1);
     read_check(AddrStatus, 0, RespOkay, "STATUS at the end");
+  endtask
+
+  // Two ticks arrive together and CTRL.K changes in the middle of the first
+  // sweep. Played once with a snapshot requested in that sweep, which runs
+  // between the two sweeps, and once with the sweeps back to back, where the
+  // last entries of tick 1 and the first of tick 2 are in the loop together.
+  task automatic k_change_case(input bit back_to_back);
+    int taken;
+    string play;
+
+    play = back_to_back ? "k_change back to back" : "k_change with a snapshot between";
+    core_reset(CoreResetCycles);
+    wait_core_ready();
+    push_resync();
+    check_cleared_results({"before ", play});
+    load_case("k_change", 3, 2);
+    case_name = play;
+    write_okay(AddrCtrl, case_tick_k(1));
+
+    // The first sweep must not wait for the clear after the reset
+    wait_cycles(MemoryClearCycles + 40);
+    taken = ingress_accepted;
+    push_tick(0);
+    push_tick(1);
+    wait_accepted(taken + BeatsPerTick, 400);
+    wait_cycles(SweepCycles / 2);
+    write_check(AddrCtrl, case_tick_k(2), 4'hF, RespOkay, {play, ": CTRL during the first sweep"});
+    if (!back_to_back) begin
+      load_snapshot("k_change", 1);
+      arm_snapshot(1'b0, 1'b0);
+      write_check(AddrCommand, CommandSnapshot, 4'hF, RespOkay, {play, ": snapshot during the first sweep"});
+    end
+    read_check(AddrTickCount, 0, RespOkay, {play, ": first sweep still running"});
+
+    wait_tick_count(1, 1000);
+    if (back_to_back && ingress_accepted != taken + 2 * BeatsPerTick) begin
+      fail($sformatf("%s: %0d beats of tick 2 taken when tick 1 completed", play, ingress_accepted - taken - BeatsPerTick));
+    end
+    check_current_results(1);
+    if (!back_to_back) begin
+      wait_snapshot_done(2 * SnapshotBeats);
+    end
+
+    wait_tick_count(2, 2000);
+    check_current_results(2);
+    snapshot_check("k_change", 2, SnapshotStartLimit);
   endtask
 
   // One March run, timed from the accepted start to MBIST_DONE

@@ -22,18 +22,19 @@ def test_cases_are_current(tmp_path):
     generated = sorted(path.name for path in tmp_path.glob("*.hex"))
     committed = sorted(path.name for path in CASES.glob("*.hex"))
     assert generated == committed
-    assert len(committed) == 27
+    assert len(committed) == 31
     for name in committed:
         assert (tmp_path / name).read_bytes() == (CASES / name).read_bytes(), name
 
 
-@pytest.mark.parametrize("name", ["workload", "delta_step", "k0", "k15", "k14", "min_returns", "small", "post_mbist"])
-def test_case_replays(name):
+def replay(name):
+    """Ticks of a committed case through the framer and the model, with the case's info."""
     info = hex_lines(CASES / f"{name}.info.hex")
-    k, ticks = info[0], info[1]
-    deltas = info[2:2 + ticks]
-    mus = info[2 + ticks:]
-    assert len(mus) == ticks
+    ticks = info[0]
+    assert len(info) == 1 + 3 * ticks
+    ks = info[1:1 + ticks]
+    deltas = info[1 + ticks:1 + 2 * ticks]
+    mus = info[1 + 2 * ticks:]
 
     beats = hex_lines(CASES / f"{name}.ticks.hex")
     assert len(beats) == 16 * ticks
@@ -42,17 +43,30 @@ def test_case_replays(name):
     framer = model.Framer()
     assert framer.beat(0, True) is None
     core = model.Core()
+    yield 0, core
+    for number in range(1, ticks + 1):
+        for b in range(16):
+            returns = framer.beat(beats[16 * (number - 1) + b], b == 15)
+        core.tick(returns, ks[number - 1])
+        assert (core.delta, core.mu) == (deltas[number - 1], mus[number - 1])
+        yield number, core
+    assert framer.errors == 0
+
+
+@pytest.mark.parametrize("name", ["workload", "delta_step", "k0", "k15", "k14", "min_returns", "small", "post_mbist",
+                                  "k_change"])
+def test_case_replays(name):
     snaps = {int(path.name.split("_")[-1].split(".")[0]): path for path in CASES.glob(f"{name}.snap_*.hex")}
     assert snaps
     if 0 in snaps:
         assert set(hex_lines(snaps[0])) == {0}
-    for number in range(1, ticks + 1):
-        for b in range(16):
-            returns = framer.beat(beats[16 * (number - 1) + b], b == 15)
-        core.tick(returns, k)
-        assert (core.delta, core.mu) == (deltas[number - 1], mus[number - 1])
-        if number in snaps:
+    for number, core in replay(name):
+        if number in snaps and number > 0:
             lines = snaps[number].read_text().splitlines()
             assert len(lines) == 4096 and all(len(line) == 32 for line in lines)
             assert [int(line, 16) for line in lines] == core.snapshot_beats()
-    assert framer.errors == 0
+
+
+def test_k_change_changes_k():
+    info = hex_lines(CASES / "k_change.info.hex")
+    assert info[:3] == [2, 3, 9]
