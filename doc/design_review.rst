@@ -366,8 +366,9 @@ as a case to add.
        cycle, the accumulator loads the new first term with a carry of 0, and
        the carry flops are cleared by the core reset and ignored on a sweep's
        first term.
-     - ticks back to back with a large ``S_dev``, delta compared per tick
-       (case to add), ``reset_core`` (reset in mid-sweep, then a tick)
+     - ``extremes`` (case ``sum_carry``, ticks back to back whose sums carry
+       on each sweep's last add, delta compared per tick), ``reset_core``
+       (reset in mid-sweep, then a tick)
    * - G8
      - The one-hot read pointers and ``credits_left`` had no reset value. At
        0 the head select picks nothing and every beat is 0, and with no

@@ -88,7 +88,9 @@ the testbench that lowered ``mbist_mode`` 4 cycles into the reset did.
    * - ``extremes``
      - ``k`` of 0 (the delta clamp), 14 (delta low enough for the snapshot
        to show every entry's rounding) and 15, returns of -32768 everywhere,
-       ``S_off`` of 0
+       ``S_off`` of 0, four ticks back to back whose sums carry on the last
+       add of a sweep, each tick's delta read during the next sweep (case
+       ``sum_carry``)
      -
 
 Starts during a core reset

@@ -69,6 +69,23 @@ def nearby_pair(seed):
     return [base, [clip(x + generator.gauss(0.0, 600.0)) for x in base]]
 
 
+# Assets that meet in the last entry group of some tile: row 16t+15 and columns 124 to 127
+LAST_GROUP_ASSETS = sorted({model.TILE_ROWS * tile + model.TILE_ROWS - 1 for tile in range(model.TILES)}
+                           | set(range(model.ASSETS - model.LANES, model.ASSETS)))
+
+
+def large_last_group(seed, ticks):
+    # Returns of about 16,000 to 26,000 on those assets make the squares of each
+    # tile's last add large enough to carry out of the lower half
+    generator = random.Random(seed)
+    returns = market(seed, ticks)
+    size = {asset: generator.choice((-1, 1)) * generator.uniform(15600.0, 26000.0) for asset in LAST_GROUP_ASSETS}
+    for tick in returns:
+        for asset in LAST_GROUP_ASSETS:
+            tick[asset] = clip(size[asset] * (1.0 + generator.gauss(0.0, 0.05)))
+    return returns
+
+
 CASES = [
     # name, k of each tick, returns, snapshots after these ticks
     ("workload", [5] * 12, market(5101, 12), [12]),
@@ -80,6 +97,7 @@ CASES = [
     ("small", [2] * 3, small(5106), [3]),
     ("post_mbist", [2] * 3, settling(5111), [3]),
     ("k_change", [3, 9], nearby_pair(5120), [1, 2]),
+    ("sum_carry", [1] * 4, large_last_group(5258, 4), [4]),
 ]
 
 
@@ -132,6 +150,26 @@ def late_k_results(ticks, ks, late_entries):
     mu = int(np.trace(core.c)) >> 7
     core.tick(ticks[1], ks[1])
     return mu, core.snapshot_beats()
+
+
+SUMS = (("S_dev", model.SUM_SPLIT), ("S_off", model.SUM_SPLIT), ("trace", model.TRACE_SPLIT))
+
+
+def carry_faults(results, ks, tiles):
+    # Sums whose last carry, in the given tiles, changes delta or mu when it is
+    # dropped, or when it is moved into the next tick
+    seen = set()
+    for index, (name, split) in enumerate(SUMS):
+        dropped = [int(result.carries[index][tiles].sum()) << split for result in results]
+        moved = [now - before for now, before in zip(dropped, [0] + dropped[:-1])]
+        for fault, changes in (("dropped", dropped), ("moved", moved)):
+            for result, change, k in zip(results, changes, ks):
+                sums = [result.s_dev, result.s_off, result.trace]
+                sums[index] -= change
+                delta = model.shrinkage(sums[0] & model.MASK48, sums[1] & model.MASK48, k)
+                if delta != result.delta or sums[2] >> 7 != result.mu:
+                    seen.add((name, fault))
+    return seen
 
 
 Result = namedtuple("Result", "s_dev s_off trace delta mu carries")
@@ -190,6 +228,24 @@ def check(name, ks, ticks, results, sensitivity, snaps):
         mu, snap = late_k_results(ticks, ks, 4)
         assert mu != results[0].mu, "k_change mu must show a late k in tick 1"
         assert snap != snaps[2], "k_change snapshot must show a late k in tick 1"
+    if name == "sum_carry":
+        # A lost or moved last carry must show in delta or mu, for every sum,
+        # and for S_dev and S_off also from tile 0 alone
+        faults = {(sum_name, fault) for sum_name, _ in SUMS for fault in ("dropped", "moved")}
+        assert carry_faults(results, ks, slice(None)) == faults, "sum_carry must show every last carry fault"
+        tile_faults = {fault for fault in faults if fault[0] != "trace"}
+        assert carry_faults(results, ks, slice(0, 1)) >= tile_faults, "sum_carry must show tile 0's last carries"
+
+
+def carry_report(results):
+    lines = []
+    for number, result in enumerate(results, start=1):
+        parts = []
+        for (name, _), carries in zip(SUMS, result.carries):
+            tiles = " ".join(str(tile) for tile in np.flatnonzero(carries)) or "none"
+            parts.append(f"{name} in {tiles}")
+        lines.append(f"  tick {number}, last add carries: " + ", ".join(parts))
+    return lines
 
 
 def main():
@@ -207,6 +263,8 @@ def main():
         print(f"{name}: k {k_text}, {len(ticks)} ticks, delta {deltas}, "
               f"square bit 0 seen in {len(sensitivity['deviation'])} of 32 tile lanes, "
               f"{len(sensitivity['scaler'])} scaler lane bits seen")
+        if name == "sum_carry":
+            print("\n".join(carry_report(results)))
 
 
 if __name__ == "__main__":

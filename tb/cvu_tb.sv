@@ -2603,7 +2603,27 @@ module cvu_tb;
     end
   endtask
 
-  // Extremes: k = 0 with the delta clamp, k = 15, k = 14 with a low delta, x = -32768, S_off = 0
+  // Four ticks back to back whose sums carry out of their lower halves on the
+  // last add of a sweep. Each tick's results are read during the next sweep.
+  task automatic sum_carry_case();
+    core_reset(CoreResetCycles);
+    wait_core_ready();
+    push_resync();
+    check_cleared_results("before case sum_carry");
+    load_case("sum_carry", 1, 4);
+    write_okay(AddrCtrl, 32'(case_k));
+    for (int tick = 0; tick < case_ticks; tick++) begin
+      push_tick(tick);
+    end
+    for (int tick = 1; tick <= case_ticks; tick++) begin
+      wait_tick_count(tick, 2000);
+      check_current_results(tick);
+    end
+    snapshot_check("sum_carry", case_ticks, SnapshotStartLimit);
+  endtask
+
+  // Extremes: k = 0 with the delta clamp, k = 15, k = 14 with a low delta,
+  // x = -32768, S_off = 0, and sums that carry on a sweep's last add
   task automatic run_extremes();
     start_run(1'b0);
 
@@ -2620,6 +2640,7 @@ module cvu_tb;
         fail($sformatf("small gives delta 0x%04h after tick %0d, not 32768", case_delta(tick), tick));
       end
     end
+    sum_carry_case();
   endtask
 
 

@@ -4,6 +4,7 @@ import subprocess
 import sys
 from pathlib import Path
 
+import numpy as np
 import pytest
 
 import cvu_model as model
@@ -22,7 +23,7 @@ def test_cases_are_current(tmp_path):
     generated = sorted(path.name for path in tmp_path.glob("*.hex"))
     committed = sorted(path.name for path in CASES.glob("*.hex"))
     assert generated == committed
-    assert len(committed) == 31
+    assert len(committed) == 34
     for name in committed:
         assert (tmp_path / name).read_bytes() == (CASES / name).read_bytes(), name
 
@@ -54,7 +55,7 @@ def replay(name):
 
 
 @pytest.mark.parametrize("name", ["workload", "delta_step", "k0", "k15", "k14", "min_returns", "small", "post_mbist",
-                                  "k_change"])
+                                  "k_change", "sum_carry"])
 def test_case_replays(name):
     snaps = {int(path.name.split("_")[-1].split(".")[0]): path for path in CASES.glob(f"{name}.snap_*.hex")}
     assert snaps
@@ -70,3 +71,19 @@ def test_case_replays(name):
 def test_k_change_changes_k():
     info = hex_lines(CASES / "k_change.info.hex")
     assert info[:3] == [2, 3, 9]
+
+
+def test_sum_carry_carries_on_last_add():
+    # Every sum must carry out of its lower half on the last add of some sweep.
+    # The trace can do so only in tile 7, whose last entry (127, 127) is the
+    # only diagonal entry that a tile adds last.
+    seen = {"S_dev": set(), "S_off": set(), "trace": set()}
+    for number, core in replay("sum_carry"):
+        if number == 0:
+            continue
+        for name, carries in zip(seen, core.tile_carries()):
+            seen[name] |= {(number, int(tile)) for tile in np.flatnonzero(carries)}
+    print({name: sorted(ticks_tiles) for name, ticks_tiles in seen.items()})
+    assert any(tile == 0 for _, tile in seen["S_dev"])
+    assert any(tile == 0 for _, tile in seen["S_off"])
+    assert seen["trace"] and all(tile == 7 for _, tile in seen["trace"])
