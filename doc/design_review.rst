@@ -260,8 +260,9 @@ stage) and reported only faults that it could show with a failing case.
 Findings G1 to G11 come from that review, and the plan in the specification
 carries every fix. G5 and G11 hold only in part, and their rows say which part
 did not. Flow runs are marked planned, because no design work on the grade has
-been done yet, and a bench case that the testbench does not have yet is marked
-as a case to add.
+been done yet. The bench cases for G5 and G7 run on the RTL of release 1.0.1,
+and each was seen to fail on the fault of its row (Verification, Faults at a
+tick boundary).
 
 .. list-table::
    :header-rows: 1

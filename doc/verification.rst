@@ -403,6 +403,76 @@ same. The extra reads land in cycles whose data nothing uses. The memory's
 write pins are unchanged, and the stuck-bit fault model of the testbench
 acts on the read address alone, so no fault makes the extra reads visible.
 
+Faults at a tick boundary
+-------------------------
+
+The review of the speed grade (Design review, G5 and G7) found two ways in
+which one tick can spoil the next when ticks come back to back: the last
+entries of a sweep updated with the next sweep's ``k``, and the carry of a
+sweep's last add lost or moved into the next tick once the grade splits the
+tiles' accumulators. The cases ``k_change`` (run ``axi``) and ``sum_carry``
+(run ``extremes``) cover them. Each was seen to fail on copies of the RTL
+patched with the fault, kept out of the repository. The RTL of release 1.0.1
+has one wide accumulator per sum, so the sum patches emulate the grade's
+fault. They take the carry out of bit 23 (bit 17 for the trace) of the last
+add of a sweep, from that add's own operands, and subtract it from the sum.
+The moved form also keeps it in a flop and adds it to the next sweep's first
+term.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Change
+     - First failure of the case
+   * - ``cvu_lane.sv``, late ``k``
+     - the shift of stage 3 and the dither mask of stage 2 use the lane's
+       ``issue_shift`` input, the current sweep's ``k``, instead of the copy
+       that travels with the entry
+     - ``k_change back to back mu after tick 1: read of 0x018 gave
+       0x003ad000, expected 0x003c9046``
+   * - ``cvu_tile.sv``, ``S_dev`` carry dropped
+     - ``deviation_sum`` loses 2^24 when the add in the cycle of
+       ``last_flags[8]`` carries out of bit 23
+     - ``sum_carry delta after tick 2: read of 0x014 gave 0x00004989,
+       expected 0x000049fd``
+   * - ``cvu_tile.sv``, ``S_dev`` carry moved
+     - as above, and the next first term gains 2^24
+     - ``sum_carry delta after tick 2: read of 0x014 gave 0x000049e0,
+       expected 0x000049fd``
+   * - ``cvu_tile.sv``, ``S_off`` carry dropped
+     - the same for ``offdiagonal_sum``
+     - ``sum_carry delta after tick 2: read of 0x014 gave 0x00004aca,
+       expected 0x000049fd``
+   * - ``cvu_tile.sv``, ``S_off`` carry moved
+     - the same for ``offdiagonal_sum``
+     - ``sum_carry delta after tick 2: read of 0x014 gave 0x000049cb,
+       expected 0x000049fd``
+   * - ``cvu_tile.sv``, trace carry dropped
+     - ``trace_sum`` loses 2^18 when the add in the cycle of
+       ``last_flags[6]`` carries out of bit 17
+     - ``sum_carry mu after tick 1: read of 0x018 gave 0x01a6cd8c, expected
+       0x01a6d58c``
+   * - ``cvu_tile.sv``, trace carry moved
+     - as above, and the next first term gains 2^18
+     - ``sum_carry mu after tick 1: read of 0x018 gave 0x01a6cd8c, expected
+       0x01a6d58c``
+
+With the late ``k`` only the back-to-back play of ``k_change`` fails. The play
+with a snapshot between the sweeps passes, as it must, because the next sweep
+starts long after the last entry has been written. No run other than
+``extremes`` fails on a dropped or moved ``S_off`` carry or on a dropped
+``S_dev`` carry, since the workload's last terms are about 2^20 and seldom
+carry. A moved ``S_dev`` carry also fails ``workload``, ``stalls`` and the
+runs that replay ``delta_step``, and both trace faults fail most runs, because
+entry (127, 127) makes tile 7's last trace add carry on many ticks. The two
+trace faults were seen in ``sum_carry`` itself with a copy of the testbench
+that plays that case first in ``extremes``, since ``k0`` fails before it.
+
+The trace's last add carries only in tile 7 (Testbench cases), so in tiles 0
+to 6 a lost or moved trace carry changes nothing, and the tile's sign-off
+bench, which watches ``u_tile_0``, can't see it there.
+
 Own checks
 ----------
 
