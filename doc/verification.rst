@@ -307,11 +307,13 @@ Each check failed on a copy of the RTL:
 Coverage and mutants
 --------------------
 
-The runs cover 99.8% of the RTL's lines and 99.5% of its branches, against
+The runs cover 99.8% of the RTL's lines and 99.7% of its branches, against
 90% for each (sign-off's coverage check on the top, which holds the tile's
-RTL too). In release 1.0.1's clean run the mutant check caught 29 of 30
-mutants over all modules and 20 of 20 in control logic in the tile's draw,
-and 29 of 30 and 19 of 20 in the top's, against 26 and 14.
+RTL too). With the cases added for the speed grade (run record 016) the
+mutant check caught 29 of 30 mutants over all modules and 20 of 20 in
+control logic in the tile's draw, and 29 of 30 and 19 of 20 in the top's,
+against 26 and 14, as in release 1.0.1's clean run. The survivors are the
+same.
 
 Every survivor of the mutant draws of release 1.0's clean run is listed
 below with its verdict. A survivor that a new test catches is named with the

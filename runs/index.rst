@@ -171,3 +171,13 @@ files rest on their typical-only abstract models and are estimates.
      - n/a
      - tile 3,518, top 4,759
      - `015 <015-grade-paths.rst>`_
+   * - 016
+     - both
+     - speed grade configurations, bench cases and tile area (no new layout)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - tile 3,518, top 4,759
+     - `016 <016-grade-bench.rst>`_
