@@ -15,8 +15,8 @@ package cvu_top_pkg;
   // Strip layout
   localparam int Columns = Tiles / 2;
   localparam int RequestWestStages = 2;
-  // The entry register at the east end and the scaler's two stages
-  localparam int ScalerStages = 3;
+  // The entry register at the east end and the scaler's three stages
+  localparam int ScalerStages = 4;
 
   // A row chain carries either a snapshot beat or a tile's three sums, never
   // both at once, packed as {trace, off, dev}
