@@ -4,7 +4,9 @@
 // round trip from every tile. Each returning beat is scaled in four lanes and
 // written into a FIFO that holds one round trip, whose head feeds two output
 // registers used in turn. Credits are withheld until the tick's delta has been
-// loaded.
+// loaded. The FIFO's read pointer is one-hot and kept in four copies, one for
+// each quarter of the head select, and pop and issue read flags that are
+// registered from the next state, so neither waits on a count compare.
 module cvu_egress
   import cvu_pkg::*;
   import cvu_top_pkg::*;
@@ -44,11 +46,15 @@ module cvu_egress
   localparam int IndexBits = $clog2(SnapshotBeats);
   localparam int PointerBits = $clog2(EgressDepth);
   localparam int CountBits = $clog2(EgressDepth + 1);
+  localparam int Quarters = 4;
+  localparam int QuarterBits = BeatBits / Quarters;
   localparam logic [IndexBits-1:0] LastIndex = IndexBits'(SnapshotBeats - 1);
 
   logic                         generating;
   logic [IndexBits-1:0]         request_index;
   logic [CountBits-1:0]         credits;
+  logic [CountBits-1:0]         next_credits;
+  logic                         credits_left;
   logic                         issue;
   logic                         issue_valid;
   logic [IndexBits-1:0]         issue_index;
@@ -69,8 +75,10 @@ module cvu_egress
 
   logic [BeatBits:0]            fifo_entry [EgressDepth];
   logic [PointerBits-1:0]       write_pointer;
-  logic [PointerBits-1:0]       read_pointer;
+  logic [EgressDepth-1:0]       read_pointer [Quarters];
   logic [CountBits-1:0]         fifo_count;
+  logic [CountBits-1:0]         next_fifo_count;
+  logic                         fifo_nonempty;
   logic [BeatBits:0]            fifo_head;
   logic                         push;
   logic                         pop;
@@ -82,7 +90,7 @@ module cvu_egress
   logic                         take;
 
   // Request generator
-  assign issue = generating && delta_ready && (credits != '0);
+  assign issue = generating && delta_ready && credits_left;
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
@@ -123,13 +131,22 @@ module cvu_egress
   assign request_group = west_index[RequestWestStages-1][4:0];
 
   // Read credits, one for each FIFO entry
+  always_comb begin
+    next_credits = credits;
+    if (issue && !pop) begin
+      next_credits = credits - 1'b1;
+    end else if (!issue && pop) begin
+      next_credits = credits + 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       credits <= CountBits'(EgressDepth);
-    end else if (issue && !pop) begin
-      credits <= credits - 1'b1;
-    end else if (!issue && pop) begin
-      credits <= credits + 1'b1;
+      credits_left <= 1'b1;
+    end else begin
+      credits <= next_credits;
+      credits_left <= (next_credits != '0);
     end
   end
 
@@ -189,25 +206,38 @@ module cvu_egress
 
   // FIFO
   assign push = scaled_valid[ScalerStages-1];
-  assign pop = (fifo_count != '0) && !out_full;
+  assign pop = fifo_nonempty && !out_full;
 
+  always_comb begin
+    next_fifo_count = fifo_count;
+    if (push && !pop) begin
+      next_fifo_count = fifo_count + 1'b1;
+    end else if (!push && pop) begin
+      next_fifo_count = fifo_count - 1'b1;
+    end
+  end
+
+  // A pointer copy reset to 0 would select no entry, so each starts one-hot
+  // at entry 0
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       write_pointer <= '0;
-      read_pointer <= '0;
+      for (int quarter = 0; quarter < Quarters; quarter++) begin
+        read_pointer[quarter] <= EgressDepth'(1);
+      end
       fifo_count <= '0;
+      fifo_nonempty <= 1'b0;
     end else begin
       if (push) begin
         write_pointer <= (write_pointer == PointerBits'(EgressDepth - 1)) ? '0 : write_pointer + 1'b1;
       end
       if (pop) begin
-        read_pointer <= (read_pointer == PointerBits'(EgressDepth - 1)) ? '0 : read_pointer + 1'b1;
+        for (int quarter = 0; quarter < Quarters; quarter++) begin
+          read_pointer[quarter] <= {read_pointer[quarter][EgressDepth-2:0], read_pointer[quarter][EgressDepth-1]};
+        end
       end
-      if (push && !pop) begin
-        fifo_count <= fifo_count + 1'b1;
-      end else if (!push && pop) begin
-        fifo_count <= fifo_count - 1'b1;
-      end
+      fifo_count <= next_fifo_count;
+      fifo_nonempty <= (next_fifo_count != '0);
     end
   end
 
@@ -217,13 +247,16 @@ module cvu_egress
     end
   end
 
-  // Head select, spelt out so that pointer values past the last entry read 0
+  // Head select, each quarter from its own pointer copy, the last flag with
+  // the top quarter
   always_comb begin
     fifo_head = '0;
     for (int entry = 0; entry < EgressDepth; entry++) begin
-      if (read_pointer == PointerBits'(entry)) begin
-        fifo_head = fifo_entry[entry];
+      for (int quarter = 0; quarter < Quarters; quarter++) begin
+        fifo_head[QuarterBits*quarter +: QuarterBits] = fifo_head[QuarterBits*quarter +: QuarterBits]
+          | ({QuarterBits{read_pointer[quarter][entry]}} & fifo_entry[entry][QuarterBits*quarter +: QuarterBits]);
       end
+      fifo_head[BeatBits] = fifo_head[BeatBits] | (read_pointer[Quarters-1][entry] && fifo_entry[entry][BeatBits]);
     end
   end
 
