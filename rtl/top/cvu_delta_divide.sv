@@ -3,8 +3,8 @@
 // clamps delta to 32768, which also covers S_off = 0, and otherwise a
 // restoring divide gives the 15 quotient
 // bits of (S_dev << 15) / denominator, one a cycle, most significant first.
-// delta * mu for the scalers is built alongside by Horner's rule, one cycle
-// behind the quotient bits, so the step and the add never share a cycle.
+// delta * mu for the scalers follows in two cycles, as two 32 x 8 products
+// and then their sum, as in the scalers.
 module cvu_delta_divide
   import cvu_pkg::*;
 (
@@ -31,15 +31,19 @@ module cvu_delta_divide
   localparam int DenominatorBits = 64;
   localparam int RemainderBits = DenominatorBits + 1;
   localparam int ProductBits = 49;
+  localparam int SliceBits = DeltaBits / 2;
+  localparam int PartialBits = EntryBits + SliceBits;
   localparam logic [DeltaBits-1:0] DeltaOne = DeltaBits'(32768);
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     Idle,
     Shift,
     Subtract,
     Compare,
     Clamp,
     Divide,
+    Product,
+    Sum,
     Finish
   } phase_t;
 
@@ -49,19 +53,19 @@ module cvu_delta_divide
   logic [SumBits-1:0]             off;
   logic [ShiftBits-1:0]           shift_k;
   logic [EntryBits-1:0]           next_mu;
+  logic [DeltaBits-1:0]           next_delta;
   logic [DenominatorBits-2:0]     shifted_off;
   logic [DenominatorBits-1:0]     denominator;
   logic [DenominatorBits-1:0]     remainder;
   logic [RemainderBits-1:0]       doubled;
   logic [RemainderBits-1:0]       difference;
   logic                           quotient_bit;
-  logic [QuotientBits-1:0]        quotient;
   logic                           high_greater;
   logic                           high_equal;
   logic                           low_at_least;
   logic                           clamped;
-  logic                           horner_pending;
-  logic                           horner_bit;
+  logic signed [PartialBits-1:0]  low_product;
+  logic signed [PartialBits-1:0]  high_product;
   logic signed [ProductBits-1:0]  product;
 
   // Restoring divide step
@@ -98,9 +102,15 @@ module cvu_delta_divide
         end
         Divide: begin
           step <= step + 4'd1;
-          if (clamped || (step == 4'(QuotientBits))) begin
-            phase <= Finish;
+          if (clamped || (step == 4'(QuotientBits - 1))) begin
+            phase <= Product;
           end
+        end
+        Product: begin
+          phase <= Sum;
+        end
+        Sum: begin
+          phase <= Finish;
         end
         Finish: begin
           phase <= Idle;
@@ -139,37 +149,34 @@ module cvu_delta_divide
     end
   end
 
-  // Quotient bits
+  // Quotient bits, or 32768 when clamped
   always_ff @(posedge clk) begin
     if (phase == Clamp) begin
       clamped <= high_greater || (high_equal && low_at_least);
       remainder <= DenominatorBits'(dev);
-      quotient <= '0;
-      horner_pending <= 1'b0;
+      next_delta <= '0;
     end else if (phase == Divide) begin
-      if (step != 4'(QuotientBits)) begin
-        quotient <= {quotient[QuotientBits-2:0], quotient_bit};
+      if (clamped) begin
+        next_delta <= DeltaOne;
+      end else begin
+        next_delta <= {next_delta[DeltaBits-2:0], quotient_bit};
         if (quotient_bit) begin
           remainder <= difference[DenominatorBits-1:0];
         end else begin
           remainder <= doubled[DenominatorBits-1:0];
         end
       end
-      horner_pending <= (step != 4'(QuotientBits));
-      horner_bit <= quotient_bit;
     end
   end
 
-  // delta * mu by Horner's rule, one bit behind the divide
+  // delta * mu, two 32 x 8 products and then their sum
   always_ff @(posedge clk) begin
-    if (phase == Clamp) begin
-      product <= '0;
-    end else if (horner_pending) begin
-      if (horner_bit) begin
-        product <= (product <<< 1) + ProductBits'(signed'(next_mu));
-      end else begin
-        product <= product <<< 1;
-      end
+    if (phase == Product) begin
+      low_product <= signed'(next_mu) * signed'({1'b0, next_delta[SliceBits-1:0]});
+      high_product <= signed'(next_mu) * signed'({1'b0, next_delta[DeltaBits-1:SliceBits]});
+    end
+    if (phase == Sum) begin
+      product <= ProductBits'(low_product) + (ProductBits'(high_product) <<< SliceBits);
     end
   end
 
@@ -184,15 +191,9 @@ module cvu_delta_divide
     end else if (phase == Finish) begin
       mu <= next_mu;
       tick_count <= tick_count + 32'd1;
-      if (clamped) begin
-        delta <= DeltaOne;
-        factor <= '0;
-        diagonal_term <= (ProductBits'(signed'(next_mu)) <<< QuotientBits) + ProductBits'(16384);
-      end else begin
-        delta <= DeltaBits'(quotient);
-        factor <= DeltaOne - DeltaBits'(quotient);
-        diagonal_term <= product + ProductBits'(16384);
-      end
+      delta <= next_delta;
+      factor <= DeltaOne - next_delta;
+      diagonal_term <= product + ProductBits'(16384);
     end
   end
 

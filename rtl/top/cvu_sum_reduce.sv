@@ -1,6 +1,7 @@
 // Reduction of the tiles' sums. The row chains deliver the four tiles of each
 // row on four consecutive cycles, so one adder per sum and row pair and one
-// accumulator add them up in turn.
+// accumulator add them up in turn. The sums land in a register beside the
+// adders first, as the snapshot beats do ahead of the scalers.
 module cvu_sum_reduce
   import cvu_pkg::*;
   import cvu_top_pkg::*;
@@ -23,6 +24,9 @@ module cvu_sum_reduce
 
   localparam int TotalTraceBits = TraceBits + 3;
 
+  logic                             landed_valid;
+  logic [ChainBits-1:0]             landed_south;
+  logic [ChainBits-1:0]             landed_north;
   logic                             pair_valid;
   logic [SumBits-1:0]               pair_dev;
   logic [SumBits-1:0]               pair_off;
@@ -36,9 +40,6 @@ module cvu_sum_reduce
   logic [SumBits-1:0]               north_off;
   logic [TraceBits-1:0]             north_trace;
 
-  assign {south_trace, south_off, south_dev} = south_sums;
-  assign {north_trace, north_off, north_dev} = north_sums;
-
   // Count arrivals so that the first one releases the bank at once
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
@@ -50,12 +51,29 @@ module cvu_sum_reduce
 
   assign sums_arrived = south_valid && (arrival_count == 2'd0);
 
+  // Landing register, which takes the chains' wire delay
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      landed_valid <= 1'b0;
+    end else begin
+      landed_valid <= south_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    landed_south <= south_sums;
+    landed_north <= north_sums;
+  end
+
+  assign {south_trace, south_off, south_dev} = landed_south;
+  assign {north_trace, north_off, north_dev} = landed_north;
+
   // South plus north
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       pair_valid <= 1'b0;
     end else begin
-      pair_valid <= south_valid;
+      pair_valid <= landed_valid;
     end
   end
 
