@@ -91,6 +91,14 @@ xcheck-gates: $(CHECKS_BUILD)/cells/asap7_L.v $(CHECKS_BUILD)/cells/asap7_SL.v
 	$(SIM_RUN) cvu_xcheck_tb $(CHECKS_BUILD)/xcheck_gates.f $(CHECKS_BUILD)/xcheck_gates.log gates xcheck
 	grep -q '^xcheck PASS' $(CHECKS_BUILD)/xcheck_gates.log
 
+# Multiplier against a signed multiply: every multiplicand against 24 corner
+# values both ways round, then 4M random pairs
+.PHONY: check-multiplier
+check-multiplier: | $(CHECKS_BUILD)
+	printf '%s\n' rtl/tile/cvu_multiplier.sv checks/multiplier/multiplier_tb.sv > $(CHECKS_BUILD)/multiplier.f
+	$(SIM_RUN) cvu_multiplier_tb $(CHECKS_BUILD)/multiplier.f $(CHECKS_BUILD)/multiplier.log rtl multiplier
+	grep -q '^multiplier PASS' $(CHECKS_BUILD)/multiplier.log
+
 # Lane word swap: a lane with stage0_word[2] inverted against the lane as written
 # The copy with the inversion is made in the build folder from the lane's RTL.
 # Only the memory addresses may depend on stage0_word, which the fanout step checks.

@@ -29,6 +29,7 @@ function_lane() {
   step tile-function signoff run -j 8 signoff/cvu_tile.toml --only lock,design,bench --out build/ci/tile_function
   step xcheck-rtl make --no-print-directory xcheck-rtl
   step lane-swap make --no-print-directory check-lane-swap
+  step multiplier make --no-print-directory check-multiplier
   step bist-map bash -c 'make --no-print-directory bist-map && git diff --exit-code doc/bist_map.csv'
 }
 
