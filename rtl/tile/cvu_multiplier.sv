@@ -10,58 +10,64 @@ module cvu_multiplier (
   output logic signed [31:0] product
 );
 
-  // Rows at each level of the reduction, 17 down to 2
-  localparam int Levels = 6;
-  localparam int Height [Levels+1] = '{17, 12, 8, 6, 4, 3, 2};
-
-  logic [31:0] rows [Levels+1][17];
+  // One level of full adders: rows 3g to 3g+2 become a sum row and a carry
+  // row, and the rows left over pass down
+  function automatic logic [16:0][31:0] compress(input logic [16:0][31:0] rows, input int height);
+    int groups;
+    logic [31:0] a, b, c;
+    groups = height / 3;
+    compress = '0;
+    for (int group = 0; group < 5; group++) begin
+      if (group < groups) begin
+        a = rows[3*group];
+        b = rows[3*group+1];
+        c = rows[3*group+2];
+        compress[2*group] = a ^ b ^ c;
+        compress[2*group+1] = {(a[30:0] & b[30:0]) | (a[30:0] & c[30:0]) | (b[30:0] & c[30:0]), 1'b0};
+      end
+    end
+    for (int row = 0; row < 17; row++) begin
+      if (row >= 3 * groups && row < height) begin
+        compress[row-groups] = rows[row];
+      end
+    end
+  endfunction
 
   // Partial products. Products with exactly one sign bit are inverted, and
   // the constant row adds 2^16 + 2^31 to make up for the inversions.
+  logic [16:0][31:0] partial;
+
   for (genvar i = 0; i < 16; i++) begin : gen_partial
     for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : gen_bit
       if (bit_index < i || bit_index > i + 15) begin : gen_empty
-        assign rows[0][i][bit_index] = 1'b0;
+        assign partial[i][bit_index] = 1'b0;
       end else if ((i == 15) != (bit_index - i == 15)) begin : gen_inverted
-        assign rows[0][i][bit_index] = !(multiplicand[bit_index-i] && multiplier[i]);
+        assign partial[i][bit_index] = !(multiplicand[bit_index-i] && multiplier[i]);
       end else begin : gen_plain
-        assign rows[0][i][bit_index] = multiplicand[bit_index-i] && multiplier[i];
+        assign partial[i][bit_index] = multiplicand[bit_index-i] && multiplier[i];
       end
     end
   end
 
-  assign rows[0][16] = 32'h8001_0000;
+  assign partial[16] = 32'h8001_0000;
 
-  // Carry-save levels, three rows into two; the rest pass down
-  for (genvar level = 0; level < Levels; level++) begin : gen_level
-    localparam int Groups = Height[level] / 3;
+  // Six levels, 17 rows down to 2
+  logic [16:0][31:0] level1, level2, level3, level4, level5, level6;
 
-    for (genvar group = 0; group < Groups; group++) begin : gen_compress
-      logic [31:0] a, b, c;
-
-      assign a = rows[level][3*group];
-      assign b = rows[level][3*group+1];
-      assign c = rows[level][3*group+2];
-      assign rows[level+1][2*group] = a ^ b ^ c;
-      assign rows[level+1][2*group+1] = {(a[30:0] & b[30:0]) | (a[30:0] & c[30:0]) | (b[30:0] & c[30:0]), 1'b0};
-    end
-
-    for (genvar row = 3 * Groups; row < Height[level]; row++) begin : gen_pass
-      assign rows[level+1][row-Groups] = rows[level][row];
-    end
-
-    for (genvar row = Height[level+1]; row < 17; row++) begin : gen_unused
-      assign rows[level+1][row] = '0;
-    end
-  end
+  assign level1 = compress(partial, 17);
+  assign level2 = compress(level1, 12);
+  assign level3 = compress(level2, 8);
+  assign level4 = compress(level3, 6);
+  assign level5 = compress(level4, 4);
+  assign level6 = compress(level5, 3);
 
   // Stage 1 registers: the sum row and the carry row, whose bit 0 is always 0
   logic [31:0] sum_row;
   logic [31:1] carry_row;
 
   always_ff @(posedge clk) begin
-    sum_row <= rows[Levels][0];
-    carry_row <= rows[Levels][1][31:1];
+    sum_row <= level6[0];
+    carry_row <= level6[1][31:1];
   end
 
   // Stage 2: one carry-propagate add
