@@ -1,8 +1,8 @@
-// A lane updates the entries of its own columns, one a cycle, in a five-stage
+// A lane updates the entries of its own columns, one a cycle, in a six-stage
 // read-modify-write loop through its two memories (read address, registered
-// read with half select, difference, dithered update, masked write). Beside
-// the loop it squares the upper halves of the difference and of the new entry,
-// and passes new diagonal entries on for the trace.
+// read with half select, difference, shift with the dither carry, update,
+// masked write). Beside the loop it squares the upper halves of the difference
+// and of the new entry, and passes new diagonal entries on for the trace.
 module cvu_lane
   import cvu_pkg::*;
 #(
@@ -103,21 +103,16 @@ module cvu_lane
 
   assign read_word = ram_read_data[stage1_macro];
 
-  // Stage 2: difference and dither carry
+  // Stage 2: difference
   logic                 stage2_update;
   logic [6:0]           stage2_word;
   logic                 stage2_macro;
   logic                 stage2_half;
   logic                 stage2_diagonal;
   logic [ShiftBits-1:0] stage2_shift;
-  logic [14:0]          stage2_mask;
-  logic [15:0]          stage2_select;
   logic [EntryBits-1:0] entry;
   logic signed [31:0]   product;
-  logic [15:0]          dither;
   logic [32:0]          difference;
-  logic [15:0]          dithered;
-  logic                 carry;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -133,8 +128,6 @@ module cvu_lane
     stage2_half <= stage1_half;
     stage2_diagonal <= stage1_diagonal;
     stage2_shift <= stage1_shift;
-    stage2_mask <= 15'((16'd1 << stage1_shift) - 16'd1);
-    stage2_select <= 16'd1 << stage1_shift;
     entry <= stage1_half ? read_word[63:32] : read_word[31:0];
   end
 
@@ -147,31 +140,22 @@ module cvu_lane
     .product      (product)
   );
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      dither <= Seed;
-    end else if (stage2_update) begin
-      dither <= {dither[14:0], dither[15] ^ dither[14] ^ dither[12] ^ dither[3]};
-    end
-  end
-
-  // The carry out of the low k bits of d + r flips bit k, so it is bit k of
-  // d + r xor bit k of d. Only this carry goes on to the update adder.
   assign difference = {product[31], product} - {entry[31], entry};
-  assign dithered = product[15:0] - entry[15:0] + {1'b0, dither[14:0] & stage2_mask};
-  assign carry = |((dithered ^ difference[15:0]) & stage2_select);
 
-  // Stage 3: update
+  // Stage 3: shift and dither carry
   logic                 stage3_update;
   logic [6:0]           stage3_word;
   logic                 stage3_macro;
   logic                 stage3_half;
   logic                 stage3_diagonal;
   logic [ShiftBits-1:0] stage3_shift;
+  logic [14:0]          stage3_mask;
+  logic [15:0]          stage3_select;
   logic [EntryBits-1:0] stage3_entry;
   logic signed [32:0]   stage3_difference;
-  logic                 stage3_carry;
-  logic [EntryBits-1:0] updated;
+  logic [15:0]          dither;
+  logic [15:0]          dithered;
+  logic                 carry;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -187,21 +171,65 @@ module cvu_lane
     stage3_half <= stage2_half;
     stage3_diagonal <= stage2_diagonal;
     stage3_shift <= stage2_shift;
+    stage3_mask <= 15'((16'd1 << stage2_shift) - 16'd1);
+    stage3_select <= 16'd1 << stage2_shift;
     stage3_entry <= entry;
     stage3_difference <= difference;
-    stage3_carry <= carry;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dither <= Seed;
+    end else if (stage3_update) begin
+      dither <= {dither[14:0], dither[15] ^ dither[14] ^ dither[12] ^ dither[3]};
+    end
+  end
+
+  // The carry out of the low k bits of d + r flips bit k, so it is bit k of
+  // d + r xor bit k of d. Only this carry goes on to the update adder.
+  assign dithered = stage3_difference[15:0] + {1'b0, dither[14:0] & stage3_mask};
+  assign carry = |((dithered ^ stage3_difference[15:0]) & stage3_select);
+
+  // Stage 4: update
+  logic                 stage4_update;
+  logic [6:0]           stage4_word;
+  logic                 stage4_macro;
+  logic                 stage4_half;
+  logic                 stage4_diagonal;
+  logic [EntryBits-1:0] stage4_entry;
+  logic [EntryBits-1:0] stage4_shifted;
+  logic                 stage4_carry;
+  logic [EntryBits-1:0] updated;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage4_update <= 1'b0;
+    end else begin
+      stage4_update <= stage3_update;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage4_word <= stage3_word;
+    stage4_macro <= stage3_macro;
+    stage4_half <= stage3_half;
+    stage4_diagonal <= stage3_diagonal;
+    stage4_entry <= stage3_entry;
+    stage4_shifted <= 32'(stage3_difference >>> stage3_shift);
+    stage4_carry <= carry;
   end
 
   // At k = 0 the dither is 0 and C + d is p, so that case needs no mux
-  assign updated = stage3_entry + 32'(stage3_difference >>> stage3_shift) + {31'd0, stage3_carry};
+  assign updated = stage4_entry + stage4_shifted + {31'd0, stage4_carry};
 
-  // Stage 4: masked write, or a clear of both memories
+  // Stage 5: masked write, or a clear of both memories
   logic                 write_update;
   logic                 write_diagonal;
   logic [1:0]           write_enable;
   logic [6:0]           write_word;
   logic [1:0]           write_halves;
   logic [EntryBits-1:0] write_entry;
+  logic signed [15:0]   square_entry;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -211,22 +239,28 @@ module cvu_lane
       write_update <= 1'b0;
       write_enable <= 2'b11;
     end else begin
-      write_update <= stage3_update;
-      write_enable <= {stage3_update && stage3_macro, stage3_update && !stage3_macro};
+      write_update <= stage4_update;
+      write_enable <= {stage4_update && stage4_macro, stage4_update && !stage4_macro};
     end
   end
 
   always_ff @(posedge clk) begin
-    write_diagonal <= stage3_diagonal;
+    write_diagonal <= stage4_diagonal;
     if (clear_valid) begin
       write_word <= clear_word;
       write_halves <= 2'b11;
       write_entry <= '0;
     end else begin
-      write_word <= stage3_word;
-      write_halves <= {stage3_half, !stage3_half};
+      write_word <= stage4_word;
+      write_halves <= {stage4_half, !stage4_half};
       write_entry <= updated;
     end
+  end
+
+  // The squarer takes its own copy of the new entry's upper half, so that
+  // the hold buffers of the memory inputs stay off its path.
+  always_ff @(posedge clk) begin
+    square_entry <= updated[31:16];
   end
 
   assign ram_write_enable = write_enable;
@@ -239,16 +273,15 @@ module cvu_lane
   logic signed [15:0] saturated_high;
   logic signed [15:0] deviation_high;
   logic signed [15:0] stage4_deviation;
-  logic signed [15:0] entry_high;
   logic signed [31:0] deviation_product;
   logic signed [31:0] entry_product;
+  logic [1:0]         deviation_update;
   logic [1:0]         square_update;
   logic [1:0]         square_diagonal;
 
   assign deviation_overflow = stage3_difference[32] != stage3_difference[31];
   assign saturated_high = {stage3_difference[32], {15{!stage3_difference[32]}}};
   assign deviation_high = deviation_overflow ? saturated_high : stage3_difference[31:16];
-  assign entry_high = write_entry[31:16];
 
   always_ff @(posedge clk) begin
     stage4_deviation <= deviation_high;
@@ -263,15 +296,17 @@ module cvu_lane
 
   cvu_multiplier u_entry_square (
     .clk          (clk),
-    .multiplicand (entry_high),
-    .multiplier   (entry_high),
+    .multiplicand (square_entry),
+    .multiplier   (square_entry),
     .product      (entry_product)
   );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      deviation_update <= 2'b00;
       square_update <= 2'b00;
     end else begin
+      deviation_update <= {deviation_update[0], stage4_update};
       square_update <= {square_update[0], write_update};
     end
   end
@@ -280,7 +315,8 @@ module cvu_lane
     square_diagonal <= {square_diagonal[0], write_diagonal};
   end
 
-  assign deviation_square = square_update[1] ? deviation_product : 32'd0;
+  // The deviation square is one cycle ahead of the entry square
+  assign deviation_square = deviation_update[1] ? deviation_product : 32'd0;
   assign offdiagonal_square = (square_update[1] && !square_diagonal[1]) ? entry_product : 32'd0;
 
   // New diagonal entry for the trace

@@ -203,8 +203,9 @@ module cvu_tile
   assign request_group = issue_active ? issue_count[4:0] : snap_col_q;
 
   // Entry (i, 4g + l) is in lane l, memory g[2], word {i, g[4:3], g[1]} and
-  // half g[0]. A read and the write four cycles later then always fall in
-  // different memories, and the two halves of a word in different cycles.
+  // half g[0]. The entry read in the cycle of a write is five groups on, in
+  // another word of the row or in the next row, so a word is never read while
+  // it is written. The two halves of a word are written in consecutive cycles.
   assign request_word = {request_row, request_group[4:3], request_group[1]};
 
   // Global i == j where 16t + i = 4g + l
@@ -305,9 +306,9 @@ module cvu_tile
   end
 
   // Flags of the sweep's first and last entries, from the lanes' stage 0 on
-  logic [8:0] first_flags;
-  logic [9:0] last_flags;
-  logic [2:0] snap_flags;
+  logic [9:0]  first_flags;
+  logic [10:0] last_flags;
+  logic [2:0]  snap_flags;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -315,8 +316,8 @@ module cvu_tile
       last_flags <= '0;
       snap_flags <= '0;
     end else begin
-      first_flags <= {first_flags[7:0], issue_active && (issue_count == 9'd0)};
-      last_flags <= {last_flags[8:0], issue_active && (issue_count == LastEntry)};
+      first_flags <= {first_flags[8:0], issue_active && (issue_count == 9'd0)};
+      last_flags <= {last_flags[9:0], issue_active && (issue_count == LastEntry)};
       snap_flags <= {snap_flags[1:0], !issue_active && snap_req_q};
     end
   end
@@ -341,9 +342,15 @@ module cvu_tile
   always_ff @(posedge clk) begin
     if (first_flags[8]) begin
       deviation_sum <= SumBits'(deviation_total);
-      offdiagonal_sum <= SumBits'(offdiagonal_total);
     end else begin
       deviation_sum <= deviation_sum + SumBits'(deviation_total);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (first_flags[9]) begin
+      offdiagonal_sum <= SumBits'(offdiagonal_total);
+    end else begin
       offdiagonal_sum <= offdiagonal_sum + SumBits'(offdiagonal_total);
     end
   end
@@ -357,14 +364,15 @@ module cvu_tile
   end
 
   always_ff @(posedge clk) begin
-    if (first_flags[6]) begin
+    if (first_flags[7]) begin
       trace_sum <= TraceBits'(signed'(trace_term));
     end else begin
       trace_sum <= trace_sum + TraceBits'(signed'(trace_term));
     end
   end
 
-  // Sum outputs. The trace is final two cycles before the squares.
+  // Sum outputs. The trace is final one cycle before the deviation and two
+  // before the off-diagonal sum.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       sum_valid <= 1'b0;
@@ -372,12 +380,14 @@ module cvu_tile
       sum_off <= '0;
       sum_trace <= '0;
     end else begin
-      sum_valid <= last_flags[9];
+      sum_valid <= last_flags[10];
       if (last_flags[9]) begin
         sum_dev <= deviation_sum;
+      end
+      if (last_flags[10]) begin
         sum_off <= offdiagonal_sum;
       end
-      if (last_flags[7]) begin
+      if (last_flags[8]) begin
         sum_trace <= trace_sum;
       end
     end
