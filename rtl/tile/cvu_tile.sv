@@ -47,6 +47,8 @@ module cvu_tile
 );
 
   localparam logic [8:0] LastEntry = 9'(SweepCycles - 1);
+  localparam int SumHalf = SumBits / 2;
+  localparam int TraceHalf = TraceBits / 2;
 
   assign scan_out = '0;
 
@@ -307,7 +309,7 @@ module cvu_tile
 
   // Flags of the sweep's first and last entries, from the lanes' stage 0 on
   logic [9:0]  first_flags;
-  logic [10:0] last_flags;
+  logic [11:0] last_flags;
   logic [2:0]  snap_flags;
 
   always_ff @(posedge clk) begin
@@ -317,18 +319,16 @@ module cvu_tile
       snap_flags <= '0;
     end else begin
       first_flags <= {first_flags[8:0], issue_active && (issue_count == 9'd0)};
-      last_flags <= {last_flags[9:0], issue_active && (issue_count == LastEntry)};
+      last_flags <= {last_flags[10:0], issue_active && (issue_count == LastEntry)};
       snap_flags <= {snap_flags[1:0], !issue_active && snap_req_q};
     end
   end
 
-  // Sums of squares, restarted by the first entry
-  logic [1:0][32:0]     deviation_pairs;
-  logic [1:0][32:0]     offdiagonal_pairs;
-  logic [33:0]          deviation_total;
-  logic [33:0]          offdiagonal_total;
-  logic [SumBits-1:0]   deviation_sum;
-  logic [SumBits-1:0]   offdiagonal_sum;
+  // Pair and total sums of the lanes' squares
+  logic [1:0][32:0] deviation_pairs;
+  logic [1:0][32:0] offdiagonal_pairs;
+  logic [33:0]      deviation_total;
+  logic [33:0]      offdiagonal_total;
 
   always_ff @(posedge clk) begin
     deviation_pairs[0] <= {1'b0, lane_deviation[0]} + {1'b0, lane_deviation[1]};
@@ -339,40 +339,94 @@ module cvu_tile
     offdiagonal_total <= {1'b0, offdiagonal_pairs[0]} + {1'b0, offdiagonal_pairs[1]};
   end
 
+  // Accumulators in two halves, restarted by the first entry. The carry of
+  // the lower half goes into the upper half one cycle later. It is cleared by
+  // reset and not taken on a first term, so nothing of an earlier sweep is
+  // added in.
+  logic [SumHalf-1:0]   deviation_lower;
+  logic [SumHalf-1:0]   deviation_upper;
+  logic                 deviation_carry;
+  logic [SumHalf-1:0]   offdiagonal_lower;
+  logic [SumHalf-1:0]   offdiagonal_upper;
+  logic                 offdiagonal_carry;
+  logic [SumBits-1:0]   deviation_term;
+  logic [SumBits-1:0]   offdiagonal_term;
+  logic [SumHalf:0]     deviation_lower_sum;
+  logic [SumHalf:0]     offdiagonal_lower_sum;
+
+  assign deviation_term = SumBits'(deviation_total);
+  assign offdiagonal_term = SumBits'(offdiagonal_total);
+  assign deviation_lower_sum = {1'b0, deviation_lower} + {1'b0, deviation_term[SumHalf-1:0]};
+  assign offdiagonal_lower_sum = {1'b0, offdiagonal_lower} + {1'b0, offdiagonal_term[SumHalf-1:0]};
+
   always_ff @(posedge clk) begin
     if (first_flags[8]) begin
-      deviation_sum <= SumBits'(deviation_total);
+      deviation_lower <= deviation_term[SumHalf-1:0];
+      deviation_upper <= deviation_term[SumBits-1:SumHalf];
     end else begin
-      deviation_sum <= deviation_sum + SumBits'(deviation_total);
+      deviation_lower <= deviation_lower_sum[SumHalf-1:0];
+      deviation_upper <= deviation_upper + deviation_term[SumBits-1:SumHalf] + SumHalf'(deviation_carry);
     end
   end
 
   always_ff @(posedge clk) begin
     if (first_flags[9]) begin
-      offdiagonal_sum <= SumBits'(offdiagonal_total);
+      offdiagonal_lower <= offdiagonal_term[SumHalf-1:0];
+      offdiagonal_upper <= offdiagonal_term[SumBits-1:SumHalf];
     end else begin
-      offdiagonal_sum <= offdiagonal_sum + SumBits'(offdiagonal_total);
+      offdiagonal_lower <= offdiagonal_lower_sum[SumHalf-1:0];
+      offdiagonal_upper <= offdiagonal_upper + offdiagonal_term[SumBits-1:SumHalf] + SumHalf'(offdiagonal_carry);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      deviation_carry <= 1'b0;
+      offdiagonal_carry <= 1'b0;
+    end else begin
+      deviation_carry <= !first_flags[8] && deviation_lower_sum[SumHalf];
+      offdiagonal_carry <= !first_flags[9] && offdiagonal_lower_sum[SumHalf];
     end
   end
 
   // Trace, one lane at most holds a diagonal entry in a cycle
   logic [EntryBits-1:0] trace_term;
-  logic [TraceBits-1:0] trace_sum;
+  logic [TraceBits-1:0] trace_wide;
+  logic [TraceHalf-1:0] trace_lower;
+  logic [TraceHalf-1:0] trace_upper;
+  logic                 trace_carry;
+  logic [TraceHalf:0]   trace_lower_sum;
 
   always_ff @(posedge clk) begin
     trace_term <= lane_trace[0] | lane_trace[1] | lane_trace[2] | lane_trace[3];
   end
 
+  assign trace_wide = TraceBits'(signed'(trace_term));
+  assign trace_lower_sum = {1'b0, trace_lower} + {1'b0, trace_wide[TraceHalf-1:0]};
+
   always_ff @(posedge clk) begin
     if (first_flags[7]) begin
-      trace_sum <= TraceBits'(signed'(trace_term));
+      trace_lower <= trace_wide[TraceHalf-1:0];
+      trace_upper <= trace_wide[TraceBits-1:TraceHalf];
     end else begin
-      trace_sum <= trace_sum + TraceBits'(signed'(trace_term));
+      trace_lower <= trace_lower_sum[TraceHalf-1:0];
+      trace_upper <= trace_upper + trace_wide[TraceBits-1:TraceHalf] + TraceHalf'(trace_carry);
     end
   end
 
-  // Sum outputs. The trace is final one cycle before the deviation and two
-  // before the off-diagonal sum.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      trace_carry <= 1'b0;
+    end else begin
+      trace_carry <= !first_flags[7] && trace_lower_sum[TraceHalf];
+    end
+  end
+
+  // Sum outputs. Each register takes its sum in the cycle after the sum's last
+  // add, while the accumulator may already take the next sweep's first term,
+  // so the last carry is added here. The trace is final one cycle before the
+  // deviation and two before the off-diagonal sum, and sum_valid follows the
+  // off-diagonal sum by one cycle.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       sum_valid <= 1'b0;
@@ -380,15 +434,15 @@ module cvu_tile
       sum_off <= '0;
       sum_trace <= '0;
     end else begin
-      sum_valid <= last_flags[10];
+      sum_valid <= last_flags[11];
       if (last_flags[9]) begin
-        sum_dev <= deviation_sum;
+        sum_dev <= {deviation_upper + SumHalf'(deviation_carry), deviation_lower};
       end
       if (last_flags[10]) begin
-        sum_off <= offdiagonal_sum;
+        sum_off <= {offdiagonal_upper + SumHalf'(offdiagonal_carry), offdiagonal_lower};
       end
       if (last_flags[8]) begin
-        sum_trace <= trace_sum;
+        sum_trace <= {trace_upper + TraceHalf'(trace_carry), trace_lower};
       end
     end
   end
