@@ -99,6 +99,14 @@ check-multiplier: | $(CHECKS_BUILD)
 	$(SIM_RUN) cvu_multiplier_tb $(CHECKS_BUILD)/multiplier.f $(CHECKS_BUILD)/multiplier.log rtl multiplier
 	grep -q '^multiplier PASS' $(CHECKS_BUILD)/multiplier.log
 
+# Squarer against a signed square and the multiplier: every value, in order and
+# then scrambled
+.PHONY: check-squarer
+check-squarer: | $(CHECKS_BUILD)
+	printf '%s\n' rtl/tile/cvu_multiplier.sv rtl/tile/cvu_squarer.sv checks/multiplier/squarer_tb.sv > $(CHECKS_BUILD)/squarer.f
+	$(SIM_RUN) cvu_squarer_tb $(CHECKS_BUILD)/squarer.f $(CHECKS_BUILD)/squarer.log rtl squarer
+	grep -q '^squarer PASS' $(CHECKS_BUILD)/squarer.log
+
 # Lane word swap: a lane with stage0_word[2] inverted against the lane as written
 # The copy with the inversion is made in the build folder from the lane's RTL.
 # Only the memory addresses may depend on stage0_word, which the fanout step checks.
