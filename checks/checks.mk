@@ -99,6 +99,11 @@ check-multiplier: | $(CHECKS_BUILD)
 	$(SIM_RUN) cvu_multiplier_tb $(CHECKS_BUILD)/multiplier.f $(CHECKS_BUILD)/multiplier.log rtl multiplier
 	grep -q '^multiplier PASS' $(CHECKS_BUILD)/multiplier.log
 
+# Squarer RTL from its generator
+.PHONY: squarer-rtl
+squarer-rtl:
+	python3 scripts/squarer_gen.py --out rtl/tile/cvu_squarer.sv
+
 # Squarer against a signed square and the multiplier: every value, in order and
 # then scrambled
 .PHONY: check-squarer
@@ -119,7 +124,7 @@ check-lane-swap: | $(CHECKS_BUILD)
 	  -e 's/^    stage1_word <= stage0_word;$$/    stage1_word <= stage0_word ^ 7'"'"'d4;/' \
 	  rtl/tile/cvu_lane.sv > $(LANE_SWAP_BUILD)/cvu_lane_m11.sv
 	test $$(diff rtl/tile/cvu_lane.sv $(LANE_SWAP_BUILD)/cvu_lane_m11.sv | grep -c '^>') -eq 3
-	yosys -q -l $(LANE_SWAP_BUILD)/fanout.log -p 'read_slang rtl/common/cvu_pkg.sv rtl/tile/cvu_multiplier.sv rtl/tile/cvu_lane.sv --top cvu_lane; prep -top cvu_lane; flatten; select -assert-none w:stage0_word %co* o:* %i o:ram_read_address o:ram_write_address %u %d'
+	yosys -q -l $(LANE_SWAP_BUILD)/fanout.log -p 'read_slang rtl/common/cvu_pkg.sv rtl/tile/cvu_multiplier.sv rtl/tile/cvu_squarer.sv rtl/tile/cvu_lane.sv --top cvu_lane; prep -top cvu_lane; flatten; select -assert-none w:stage0_word %co* o:* %i o:ram_read_address o:ram_write_address %u %d'
 	sby -f -d $(LANE_SWAP_BUILD)/lane checks/lane_swap/lane_swap.sby lane > $(LANE_SWAP_BUILD)/lane.log 2>&1 || { tail -5 $(LANE_SWAP_BUILD)/lane.log; exit 1; }
 	sby -f -d $(LANE_SWAP_BUILD)/memory checks/lane_swap/lane_swap.sby memory > $(LANE_SWAP_BUILD)/memory.log 2>&1 || { tail -5 $(LANE_SWAP_BUILD)/memory.log; exit 1; }
 	grep -h 'DONE (PASS' $(LANE_SWAP_BUILD)/lane.log $(LANE_SWAP_BUILD)/memory.log

@@ -30,7 +30,7 @@ function_lane() {
   step xcheck-rtl make --no-print-directory xcheck-rtl
   step lane-swap make --no-print-directory check-lane-swap
   step multiplier make --no-print-directory check-multiplier
-  step squarer make --no-print-directory check-squarer
+  step squarer bash -c 'make --no-print-directory squarer-rtl && git diff --exit-code rtl/tile/cvu_squarer.sv && make --no-print-directory check-squarer'
   step bist-map bash -c 'make --no-print-directory bist-map && git diff --exit-code doc/bist_map.csv'
 }
 
