@@ -10,6 +10,7 @@
     "rtl/tile/cvu_mbist_collar.sv",
     "rtl/tile/cvu_mbist_engine.sv",
     "rtl/tile/cvu_multiplier.sv",
+    "rtl/tile/cvu_squarer.sv",
     "rtl/tile/cvu_tile.sv"
   ],
   "inc": [],

@@ -287,18 +287,16 @@ module cvu_lane
     stage4_deviation <= deviation_high;
   end
 
-  cvu_multiplier u_deviation_square (
-    .clk          (clk),
-    .multiplicand (stage4_deviation),
-    .multiplier   (stage4_deviation),
-    .product      (deviation_product)
+  cvu_squarer u_deviation_square (
+    .clk     (clk),
+    .operand (stage4_deviation),
+    .square  (deviation_product)
   );
 
-  cvu_multiplier u_entry_square (
-    .clk          (clk),
-    .multiplicand (square_entry),
-    .multiplier   (square_entry),
-    .product      (entry_product)
+  cvu_squarer u_entry_square (
+    .clk     (clk),
+    .operand (square_entry),
+    .square  (entry_product)
   );
 
   always_ff @(posedge clk) begin
