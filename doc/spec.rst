@@ -921,10 +921,28 @@ squarer's first gate). The squarer gets its own register, ``square_entry``,
 loaded with ``updated[31:16]`` in the same cycle as ``write_entry`` and placed
 below the memory row beside the squarer, so no hold buffer lies on its path.
 
-At placement, every path into, within and out of the 12 multipliers of a tile
-must have at least +60 ps, in stage 1 and in stage 2. The change adds 64 flops
-a tile for ``square_entry`` and 8 for the deviation squares' valid, and stage
-1 takes about 36 fewer.
+At placement, every path into, within and out of the 12 multipliers and
+squarers of a tile must have at least +60 ps, in stage 1 and in stage 2. The
+change adds 64 flops a tile for ``square_entry`` and 8 for the deviation
+squares' valid, and stage 1 takes about 36 fewer.
+
+The squarers (``u_deviation_square``, ``u_entry_square``) are ``cvu_squarer``,
+the folded array of the second reserve (Area taken back), with the ports'
+timing of ``cvu_multiplier`` and the same two stages. Each cross product
+a_i a_j (i < j) is taken once at twice its weight and a_i a_i is a_i. The
+cross products with the sign bit are inverted, and 2^16 makes up for them,
+since a square of 16 bits never reaches bit 31. Bit 1 of a square is always 0,
+and a_1 + a_0 a_1 in column 2 is written as a_1 & !a_0 there and a_0 a_1 in
+column 3. That leaves 137 terms, at most 9 to a column, which a Dadda tree
+reduces in four levels (78 full adders and 27 half adders) to one term in
+each of columns 0 and 2 and a sum row and a carry row over columns 3 to 30.
+Stage 2 adds the rows in one 28-bit add. A squarer holds 58 flops in stage 1
+and 30 in stage 2, against 63 and 32 in the multiplier, which is 56 fewer a
+tile. The RTL is written as fixed wiring by ``make squarer-rtl``
+(``scripts/squarer_gen.py``), since a tree built by loops at elaboration
+took the bench's simulator minutes to compile. ``make check-squarer``
+compares every one of the 65,536 values with x * x and with
+``cvu_multiplier`` at the same cycle.
 
 Tile: read-modify-write loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1550,9 +1568,10 @@ The second reserve is a squarer of its own. Of the 256 partial products of a
 16 x 16 square, 120 are pairs that occur twice, so a folded array adds 136
 terms with 78 full adders instead of 196. Synthesised alone at 909 ps it takes
 43.7 um2 of logic against 62.6 um2 for ``cvu_multiplier`` used as a squarer,
-151 um2 (1.35 points) for the eight squarers of a tile. It is not taken at
+151 um2 (1.35 points) for the eight squarers of a tile. It was not taken at
 once, because the routed tile would then fall to about 53.0%, the check's
-lower bound.
+lower bound. The grade's first placed tile read 54.8% by the floorplan
+check, so by the rule under Placement the squarers now take it.
 
 Placement
 ^^^^^^^^^
