@@ -111,3 +111,13 @@ grade-coupling: $(GRADE_BUILD)/sdc_changes.txt
 	done; \
 	test $$failed -eq 0
 include tools/grade_synth.mk
+
+# Placement targets of the grade on a level's DEF (placed by default)
+TARGET_STAGE ?= 3_place
+.PHONY: grade-targets-tile grade-targets-top
+grade-targets-tile grade-targets-top: grade-targets-%: | $(CHECKS_BUILD)
+	TARGET_LEVEL=$* TARGET_DEF=build/$*/views/cvu_$*_$(TARGET_STAGE).def \
+	  TARGET_LEFS="$(if $(filter tile,$*),$(TILE_CHECK_LEFS),$(TOP_CHECK_LEFS))" \
+	  $(OPENROAD_CHECK) checks/grade_targets.tcl > $(CHECKS_BUILD)/grade_targets_$*_$(TARGET_STAGE).log 2>&1; \
+	  status=$$?; grep -a '^PASS\|^FAIL\|^figure' $(CHECKS_BUILD)/grade_targets_$*_$(TARGET_STAGE).log; \
+	  grep -aq '^figure hold_cells' $(CHECKS_BUILD)/grade_targets_$*_$(TARGET_STAGE).log || status=1; exit $$status
