@@ -411,3 +411,114 @@ tick boundary).
        need rounding.
      - ``make grade-sdc``, run: the same lines at 909 ps, and a stop at
        909.09 ps
+
+Memory clock change
+~~~~~~~~~~~~~~~~~~~
+
+The grade clocks each memory level with the registers that drive it, with a
+BUFx12f on a tap chosen by arrival, and takes the hold cells off the memory
+inputs (Specification, Speed grade 1.1 GHz, Area taken back). This change was
+reviewed the same way, on release 1.0.1's routed tile (its netlist and
+extracted wires, the grade's constraints at 909 ps, one corner a session).
+For every memory input the hold check at FF was taken with its hold cells
+removed and the memory's clock moved level with the launching register, with
+the 5% derates kept on the parts of both branches below their common buffer.
+This is an estimate, because removing a cell also changes its driver's load.
+
+Several areas were worked through and found sound. Setup into the memory
+inputs stays positive at 909 ps even with every hold cell kept (+63.5 ps in
+``mbist`` and +313.7 ps in ``func``), so stage 0, stage 5 and the March
+engine's writes hold. The read paths out of the memories into the read
+registers and the collars' compare and fail flags have +88.2 ps now and gain
+about 79 ps. No tile port path passes a memory pin, because ``snap_data``
+comes from the read registers through its own output flops and
+``mbist_fail`` from the collars' flags through output flops, and the port
+budgets count from the registers' mean clock, which leaves the memories out.
+The tile's views change in one figure only. The clock pin's maximum tree path
+(150.3 to 191.4 ps in the fast view) belongs to the memories and falls to
+about that of the registers (100.0 to 143.2 ps), so the top's tree and its
+delay buffers before the tile clock pins must be built again from the new
+views. A BUFx12f scales from FF to slow about as a leaf buffer does (28.6 to
+56.8 ps at 50 fF, against 25.0 to 47.1 ps for a leaf BUFx10), so a memory
+6.6 ps late at FF is about 13 ps late at slow, which slow hold easily covers.
+The tap can be chosen by FF arrival in the flow's session with both corners
+loaded. There ``report_arrival -scene fast`` gave the arrivals of a session
+with the fast corner alone (147.13 to 165.85 ps at ``u_cmem0``'s ``rclk``),
+and without ``-scene`` it stops with an error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - "Within 10 ps" leaves no hold margin. The +6.8 ps of the plan leaves
+       out the derates on the parts of the branches that are not common.
+       With them, ``u_cmem3``'s ``ren_in`` from lane 1's
+       ``stage0_read_enable[1]`` keeps +4.5 ps with the memory exactly
+       level and -6.0 ps with it 10 ps late. Over both modes, 165 inputs
+       are under the repair's 10 ps hold margin when level and 351 when
+       10 ps late (174 of them below zero). That needs about 166 to 375
+       BUFx2 cells, against the reserve of about 70.
+     - medium
+     - The target after the tree is a hold slack, not a skew. Every memory
+       input must keep at least +10 ps at FF with no hold cell and the
+       derates counted, in ``func`` and ``mbist``. The reserve is set from
+       that count. With 375 BUFx2 (27.3 um2) the routed tile reads about
+       54.6% against the 54.4% estimate, still within 55.0%. HB cells give
+       the same delay in less area.
+     - post-tree hold at FF of the grade's tile with the hold cells on
+       memory inputs counted, both modes; floorplan check on the routed
+       tile (planned)
+   * - M2
+     - The plan's figure covers the functional drivers only. In ``mbist``
+       the collars' command registers drive the memory pins through the
+       pattern logic. ``u_xmem``'s ``waddr_in[2]`` from
+       ``u_xmem_collar.command_address[2]`` is -7.5 ps with the memory
+       level and no hold cell, and three more of the x buffer's and
+       ``u_cmem3``'s mask pins are below zero.
+     - medium
+     - The hold target of M1 covers ``mbist``, which the flow already times
+       together with ``func``. The collars' command registers are placed on
+       the leaves that clock their memory's lane registers, or their inputs
+       keep hold cells within the reserve.
+     - post-tree hold at FF in ``mbist``; sign-off of ``cvu_tile_1g1`` in
+       ``mbist`` at FF (planned)
+   * - M3
+     - Some memories' drivers sit on other branches of the tree, so no single
+       tap shares much of the tree with all of them. All of the x buffer's
+       functional drivers (``bc_data_q``, ``bc_valid_q``, ``write_count``,
+       the sweep registers) share only ``clkbuf_1_0_0`` with its tap, while
+       its collar sits under ``clkbuf_4_6``. At ``clkbuf_1_0_0`` the common
+       path gives back 6.2 ps instead of the 13.3 ps at a fourth-level
+       buffer, and the 69 ps after it cost 6.9 ps of derate instead of about
+       2.7 ps. ``u_xmem``'s ``wdata_in[35]`` from ``bc_data_q[35]`` keeps
+       +5.8 ps when level and -4.7 ps when 10 ps late. Lane 2's
+       ``write_entry`` reaches ``u_cmem4`` and ``u_cmem5`` from a leaf that
+       shares only ``clkbuf_1_0_0`` (28 pins each), and lane 3's reaches
+       ``u_cmem6`` and ``u_cmem7`` through ``clkbuf_2_3_0`` (60 each).
+     - medium
+     - The hook chooses the tap by the worst hold slack of the memory's
+       inputs with the derates counted, not by arrival. The drivers of each
+       memory, and the x buffer's ``bc_data_q`` with its collar, are kept
+       under one second-level buffer of the tree. Inputs left with a high
+       common point count against the reserve of M1.
+     - post-tree report of the common buffer and hold slack for every
+       memory input at FF (planned)
+   * - M4
+     - The plan says the memories move 40 to 50 ps earlier. That figure is
+       the skew at slow after the derates, which stay. The clock itself
+       moves by the nominal skew at slow, 75 to 84 ps, which is 71 to 80 ps
+       after the early derate. The worst setup path into a memory,
+       ``u_xmem``'s ``wdata_in[2]`` in ``mbist`` from
+       ``u_xmem_collar.command_address[0]`` (+135.2 ps now), falls to
+       +63.5 ps with its ten hold cells kept. No path fails.
+     - low
+     - The plan states 71 to 80 ps and the +63.5 ps floor, and the hold
+       repair keeps its 30 ps setup margin on memory inputs.
+     - post-tree and routed setup at slow into the memory inputs, both
+       modes (planned)
