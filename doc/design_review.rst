@@ -440,7 +440,9 @@ about that of the registers (100.0 to 143.2 ps), so the top's tree and its
 delay buffers before the tile clock pins must be built again from the new
 views. A BUFx12f scales from FF to slow about as a leaf buffer does (28.6 to
 56.8 ps at 50 fF, against 25.0 to 47.1 ps for a leaf BUFx10), so a memory
-6.6 ps late at FF is about 13 ps late at slow, which slow hold easily covers.
+6.6 ps late at FF is about 13 ps late at slow, against the +78.8 ps of slow
+hold in the plan, which was not read again here. Hold does not depend on the
+period, and setup only gains at 1.0 GHz.
 The tap can be chosen by FF arrival in the flow's session with both corners
 loaded. There ``report_arrival -scene fast`` gave the arrivals of a session
 with the fast corner alone (147.13 to 165.85 ps at ``u_cmem0``'s ``rclk``),
@@ -479,8 +481,8 @@ and without ``-scene`` it stops with an error.
        the collars' command registers drive the memory pins through the
        pattern logic. ``u_xmem``'s ``waddr_in[2]`` from
        ``u_xmem_collar.command_address[2]`` is -7.5 ps with the memory
-       level and no hold cell, and three more of the x buffer's and
-       ``u_cmem3``'s mask pins are below zero.
+       level and no hold cell, and three of the x buffer's and
+       ``u_cmem3``'s mask pins are at or below zero.
      - medium
      - The hold target of M1 covers ``mbist``, which the flow already times
        together with ``func``. The collars' command registers are placed on
