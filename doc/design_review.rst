@@ -418,7 +418,7 @@ Memory clock change
 The grade clocks each memory level with the registers that drive it, with a
 BUFx12f on a tap chosen by arrival, and takes the hold cells off the memory
 inputs (Specification, Speed grade 1.1 GHz, Area taken back). This change was
-reviewed the same way, on release 1.0.1's routed tile (its netlist and
+examined the same way, on release 1.0.1's routed tile (its netlist and
 extracted wires, the grade's constraints at 909 ps, one corner a session).
 For every memory input the hold check at FF was taken with its hold cells
 removed and the memory's clock moved level with the launching register, with
