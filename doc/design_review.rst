@@ -442,7 +442,7 @@ views. A BUFx12f scales from FF to slow about as a leaf buffer does (28.6 to
 56.8 ps at 50 fF, against 25.0 to 47.1 ps for a leaf BUFx10), so a memory
 6.6 ps late at FF is about 13 ps late at slow, against the +78.8 ps of slow
 hold in the plan, which was not read again here. Hold does not depend on the
-period, and setup only gains at 1.0 GHz.
+period, and setup at 1.0 GHz has 91 ps more than at 909 ps.
 The tap can be chosen by FF arrival in the flow's session with both corners
 loaded. There ``report_arrival -scene fast`` gave the arrivals of a session
 with the fast corner alone (147.13 to 165.85 ps at ``u_cmem0``'s ``rclk``),
