@@ -1,13 +1,13 @@
 # cvu_tile at the 1.1 GHz speed grade: the same tile and bench, closed at a 0.909 ns core clock
-# The constraints are written by make grade-sdc, and the layouts by the grade's flow into build/grade.
+# The constraints are written by make grade-sdc. The layouts are those of cvu_tile and cvu_top, which the flow closes at the grade's period.
 
 include = "signoff/cvu_tile_1g1.limits.toml"
 design = "designs/cvu_tile_1g1.json"
 
 [files]
-synth = "build/grade/tile/synth/cvu_tile.v"
-def = "build/grade/tile/views/cvu_tile_6_final.def"
-gds = "build/grade/tile/views/cvu_tile_6_final.gds"
+synth = "build/tile/synth/cvu_tile.v"
+def = "build/tile/views/cvu_tile_6_final.def"
+gds = "build/tile/views/cvu_tile_6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,14 +1,14 @@
 # cvu_top at the 1.1 GHz speed grade: the same strip, tiles and bench, closed at a 0.909 ns core clock
-# The constraints are written by make grade-sdc, and the layouts by the grade's flow into build/grade.
+# The constraints are written by make grade-sdc. The layouts are those of cvu_tile and cvu_top, which the flow closes at the grade's period.
 
 include = ["signoff/cvu_top_1g1.limits.toml", "flow/top/power_sources.toml"]
 design = "designs/cvu_top_1g1.json"
 related_clocks = [["clk", "axi_clk"]]
 
 [files]
-synth = "build/grade/top/synth/cvu_top.v"
-def = "build/grade/top/views/cvu_top_6_final.def"
-gds = "build/grade/top/views/cvu_top_6_final.gds"
+synth = "build/top/synth/cvu_top.v"
+def = "build/top/views/cvu_top_6_final.def"
+gds = "build/top/views/cvu_top_6_final.gds"
 
 # The memories inside the tiles, at the grade's clock
 [power]
@@ -29,9 +29,9 @@ sdc = ["build/grade/constraints/top/shift.sdc"]
 
 [[macro]]
 name = "cvu_tile"
-lef = "build/grade/tile/views/cvu_tile.lef"
-gds = "build/grade/tile/views/cvu_tile_6_final.gds"
-lib = { slow = "build/grade/tile/views/cvu_tile_slow.lib", typical = "build/grade/tile/views/cvu_tile_typical.lib", fast = "build/grade/tile/views/cvu_tile_fast.lib" }
+lef = "build/tile/views/cvu_tile.lef"
+gds = "build/tile/views/cvu_tile_6_final.gds"
+lib = { slow = "build/tile/views/cvu_tile_slow.lib", typical = "build/tile/views/cvu_tile_typical.lib", fast = "build/tile/views/cvu_tile_fast.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"

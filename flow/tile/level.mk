@@ -8,7 +8,10 @@ RTL_FILES = rtl/common/cvu_pkg.sv $(filter-out rtl/common/cvu_pkg.sv,$(wildcard 
   $(wildcard rtl/tile/*.sv)
 
 # Functional mode drives the layout, the other modes are checked against it
-FLOW_SDC = constraints/tile/func.sdc
+# The layout is closed at the speed grade's period (make grade-sdc), and the same
+# layout signs off at 1.0 GHz against the committed constraints.
+FLOW_SDC = build/grade/constraints/tile/func.sdc
+$(BUILD)/stamps/synth.done: build/grade/sdc_changes.txt
 MODE_SDCS = constraints/tile/func.sdc constraints/tile/mbist.sdc constraints/tile/shift.sdc
 
 # Cells kept out of the layout's repairs

@@ -4,7 +4,10 @@
 # tile's own registers, the edge registers among them, sit at its smallest one. Each
 # tile pin therefore gets delay buffers until those registers are clocked with the
 # strip registers that they exchange data with. The AXI tree is short, so its root
-# gets a chain too, until its registers meet the core registers at the crossings.
+# gets a chain too, of the core tree's own buffers so that it scales with that tree
+# from corner to corner. It stops while the AXI registers at the crossings still lead
+# the core registers by AXI_LEAD_SLOW and AXI_LEAD_FAST ps, which cover hold into
+# axi_clk with no hold cell (Specification, Top: crossings into the AXI domain).
 # The chains are kept out of later repairs.
 
 set block [ord::get_db_block]
@@ -79,15 +82,17 @@ proc tile_register_latency {pin corner} {
 # Delay buffers at a clock pin or port, as many as bring the latency that measure
 # gives nearest to the target at both corners: the buffers scale otherwise than the
 # tree from corner to corner, so the chain is sized for the smaller of the two worst
-# mismatches. The first buffer gives the step at each corner.
-proc delay_chain {name where measure targets} {
+# mismatches. With fit = below, the chain is as long as keeps the latency at or under
+# the target at both corners. The first buffer gives the step at each corner.
+proc delay_chain {name where measure targets {cell ""} {fit nearest}} {
+  if {$cell eq ""} { set cell $::env(CLOCK_DELAY_CELL) }
   set corners {slow fast}
   set before [lmap corner $corners {{*}$measure $corner}]
   set chain {}
   set count 1
   while {[llength $chain] < $count} {
     set index [llength $chain]
-    lappend chain [insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) {*}$where \
+    lappend chain [insert_buffer -buffer_cell $cell {*}$where \
       -buffer_name ${name}_delay_$index -net_name ${name}_delay_$index]
     estimate_parasitics -placement
     if {$index == 0} {
@@ -98,7 +103,12 @@ proc delay_chain {name where measure targets} {
       }
       set best inf
       for {set n 1} {$n <= 40} {incr n} {
-        set worst [tcl::mathfunc::max {*}[lmap b $before s $steps t $targets {expr {abs($t - $b - $n * $s)}}]]
+        set misses [lmap b $before s $steps t $targets {expr {$t - $b - $n * $s}}]
+        if {$fit eq "below"} {
+          if {[tcl::mathfunc::min {*}$misses] >= 0} { set count $n }
+          continue
+        }
+        set worst [tcl::mathfunc::max {*}[lmap miss $misses {expr {abs($miss)}}]]
         if {$worst < $best} {
           set best $worst
           set count $n
@@ -135,8 +145,20 @@ if {![llength $core_pins] || ![llength $axi_pins]} {
   utl::error FLW 70 "no crossing registers found between clk and axi_clk"
 }
 set port_net [[$block findBTerm axi_clk] getNet]
-delay_chain axi_clock [list -net [$port_net getName]] \
-  [list clock_latency axi_clk $axi_pins] \
-  [lmap corner {slow fast} {mean_latency $corner clk $core_pins}]
+set core_latency [lmap corner {slow fast} {mean_latency $corner clk $core_pins}]
+set lead [list $::env(AXI_LEAD_SLOW) $::env(AXI_LEAD_FAST)]
+set axi_before [lmap corner {slow fast} {clock_latency axi_clk $axi_pins $corner}]
+if {[lindex $axi_before 0] > [lindex $core_latency 0] - [lindex $lead 0] ||
+    [lindex $axi_before 1] > [lindex $core_latency 1] - [lindex $lead 1]} {
+  utl::warn FLW 75 [format "AXI registers lead the crossings by %.1f and %.1f ps before any delay buffer" \
+    {*}[lmap c $core_latency a $axi_before {expr {$c - $a}}]]
+} else {
+  delay_chain axi_clock [list -net [$port_net getName]] \
+    [list clock_latency axi_clk $axi_pins] \
+    [lmap c $core_latency l $lead {expr {$c - $l}}] $::env(AXI_CLOCK_BUFFER) below
+}
+set axi_after [lmap corner {slow fast} {clock_latency axi_clk $axi_pins $corner}]
+puts [format "AXI lead at the crossings: %.1f ps slow, %.1f ps fast" \
+  {*}[lmap c $core_latency a $axi_after {expr {$c - $a}}]]
 
 source [file join [file dirname [info script]] .. common clock_finish.tcl]

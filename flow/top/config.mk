@@ -25,7 +25,7 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TILE_LIB_TYPICAL)
 
 # Constraints
 # The flow times functional mode with scan_en free (see the SDC).
-export SDC_FILE = $(PROJECT_ROOT)/constraints/top/func.sdc
+export SDC_FILE = $(PROJECT_ROOT)/build/grade/constraints/top/func.sdc
 export LEVEL_SDC = $(SDC_FILE)
 export SCAN_EN_FREE = 1
 export FLOW_ONLY_VARIABLES = SCAN_EN_FREE
@@ -70,6 +70,13 @@ export PRE_CTS_TCL = $(TOP_FLOW)/clock_prepare.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/clock_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_R
+export AXI_CLOCK_BUFFER = BUFx10_ASAP7_75t_R
+export AXI_LEAD_SLOW = 190
+export AXI_LEAD_FAST = 100
+# The tree builder may take an HB cell as a branch delay, which scales otherwise
+# than the tree's buffers.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R \
+  BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
 export MEMORY_CLOCK_BUFFER = BUFx4_ASAP7_75t_R
 
 # Timing repair
@@ -80,6 +87,8 @@ export MEMORY_CLOCK_BUFFER = BUFx4_ASAP7_75t_R
 # hold buffers and left the routed hold where it was.
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 20
+# Hold repair keeps 30 ps of setup slack in hand (Specification, Repair settings).
+export HOLD_SETUP_MARGIN = 30
 
 # The routed top gets a setup and hold ECO on its extracted wires. The margins
 # cover the difference to sign-off's extraction and timing.

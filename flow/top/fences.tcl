@@ -50,3 +50,60 @@ foreach column {0 1 2 3} {
   }
   puts "Fence column_$column: $members cells"
 }
+
+# Egress output stage at the out_ready pin
+# out_ready reaches only the select and occupancy flops of the output stage and the
+# done toggle. They stand within 10 um of the pin, so that its path is the pin, one
+# buffer and a few gates. The two output registers stand along the out_data pins.
+proc pin_box {block names} {
+  set low inf
+  set high -inf
+  set x_edge 0
+  foreach name $names {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      utl::error FLW 61 "no port $name for the egress regions"
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set low [expr {min($low, [$box yMin])}]
+    set high [expr {max($high, [$box yMax])}]
+    set x_edge [expr {max($x_edge, [$box xMax])}]
+  }
+  list $low $high $x_edge
+}
+
+proc egress_region {block name box patterns} {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  if {!$members} {
+    utl::error FLW 62 "no cells for region $name"
+  }
+  puts "Region $name: $members cells"
+}
+
+set core [$block getCoreArea]
+set reach [expr {round(10.0 * $dbu)}]
+lassign [pin_box $block out_ready] ready_low ready_high
+set middle [expr {($ready_low + $ready_high) / 2}]
+egress_region $block egress_ready \
+  [list [expr {[$core xMax] - $reach}] [expr {$middle - $reach / 2}] [$core xMax] [expr {$middle + $reach / 2}]] \
+  {u_egress.read_select* u_egress.out_valid* u_egress.out_full* u_egress.snapshot_done_toggle*}
+
+set beat_pins [list out_last out_valid]
+for {set bit 0} {$bit < 128} {incr bit} { lappend beat_pins "out_data\[$bit\]" }
+lassign [pin_box $block $beat_pins] beat_low beat_high
+egress_region $block egress_output \
+  [list [expr {[$core xMax] - 2 * $reach}] [expr {$beat_low - $reach / 2}] [$core xMax] [expr {$beat_high + $reach / 2}]] \
+  {u_egress.out_entry*}

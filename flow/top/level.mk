@@ -17,7 +17,10 @@ TILE_GDS ?= $(abspath $(TILE_VIEWS)/cvu_tile_6_final.gds)
 export TILE_LEF TILE_LIB_SLOW TILE_LIB_FAST TILE_LIB_TYPICAL TILE_GDS
 
 # Functional mode drives the layout, the other modes are checked against it
-FLOW_SDC = constraints/top/func.sdc
+# The layout is closed at the speed grade's period (make grade-sdc), and the same
+# layout signs off at 1.0 GHz against the committed constraints.
+FLOW_SDC = build/grade/constraints/top/func.sdc
+$(BUILD)/stamps/synth.done: build/grade/sdc_changes.txt
 MODE_SDCS = constraints/top/func.sdc constraints/top/mbist.sdc constraints/top/shift.sdc
 
 # Slow-corner libraries of the three thresholds, then the tile
