@@ -78,7 +78,7 @@ foreach name $memories {
 
   # Registers that launch into the memory's inputs, and their arrival at FF
   set launch {}
-  foreach start [all_fanin -to [get_pins $name/*_in*] -startpoints_only -flat] {
+  foreach start [get_fanin -to [get_pins $name/*_in*] -startpoints_only -flat] {
     set start_name [get_full_name $start]
     if {[regexp {/CLK$} $start_name]} { lappend launch $start_name }
   }
@@ -160,7 +160,7 @@ puts "Gave [llength $memories] memories a clock buffer each on the register tree
 
 # Memories against their launching registers at both corners, after every change
 foreach name $memories {
-  set launch [lmap start [all_fanin -to [get_pins $name/*_in*] -startpoints_only -flat] {
+  set launch [lmap start [get_fanin -to [get_pins $name/*_in*] -startpoints_only -flat] {
     set start_name [get_full_name $start]
     expr {[regexp {/CLK$} $start_name] ? $start_name : [continue]}
   }]

@@ -82,14 +82,33 @@ proc tile_register_latency {pin corner} {
 # Delay buffers at a clock pin or port, as many as bring the latency that measure
 # gives nearest to the target at both corners: the buffers scale otherwise than the
 # tree from corner to corner, so the chain is sized for the smaller of the two worst
-# mismatches. With fit = below, the chain is as long as keeps the latency at or under
-# the target at both corners. The first buffer gives the step at each corner.
+# mismatches. The first buffer gives the step at each corner. With fit = below, the
+# chain grows while one more buffer of the last one's step stays under the target at
+# both corners.
 proc delay_chain {name where measure targets {cell ""} {fit nearest}} {
   if {$cell eq ""} { set cell $::env(CLOCK_DELAY_CELL) }
   set corners {slow fast}
   set before [lmap corner $corners {{*}$measure $corner}]
   set chain {}
   set count 1
+
+  # Below the target, each buffer is measured, since the first one, which drives
+  # the tree's root, steps otherwise than those behind it
+  if {$fit eq "below"} {
+    set latency $before
+    while {[llength $chain] < 40} {
+      set index [llength $chain]
+      lappend chain [insert_buffer -buffer_cell $cell {*}$where \
+        -buffer_name ${name}_delay_$index -net_name ${name}_delay_$index]
+      estimate_parasitics -placement
+      set after [lmap corner $corners {{*}$measure $corner}]
+      set next [lmap a $after b $latency t $targets {expr {$t - 2 * $a + $b}}]
+      set latency $after
+      if {[tcl::mathfunc::min {*}$next] < 0} break
+    }
+    set count [llength $chain]
+  }
+
   while {[llength $chain] < $count} {
     set index [llength $chain]
     lappend chain [insert_buffer -buffer_cell $cell {*}$where \

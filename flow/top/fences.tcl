@@ -54,7 +54,8 @@ foreach column {0 1 2 3} {
 # Egress output stage at the out_ready pin
 # out_ready reaches only the select and occupancy flops of the output stage and the
 # done toggle. They stand within 10 um of the pin, so that its path is the pin, one
-# buffer and a few gates. The two output registers stand along the out_data pins.
+# buffer and a few gates. The two output registers stand along the out_data pins,
+# west of that box, since the placer takes no cell of one region into another.
 proc pin_box {block names} {
   set low inf
   set high -inf
@@ -72,10 +73,21 @@ proc pin_box {block names} {
   list $low $high $x_edge
 }
 
+# Region boxes snap inwards to the site and row grid of the core, or the detailed
+# placer finds no legal site inside them.
 proc egress_region {block name box patterns} {
+  set core [$block getCoreArea]
+  set site [[lindex [$block getRows] 0] getSite]
+  set width [$site getWidth]
+  set height [$site getHeight]
+  lassign $box x0 y0 x1 y1
+  set x0 [expr {[$core xMin] + int(ceil(double($x0 - [$core xMin]) / $width)) * $width}]
+  set x1 [expr {[$core xMin] + int(floor(double($x1 - [$core xMin]) / $width)) * $width}]
+  set y0 [expr {[$core yMin] + int(ceil(double($y0 - [$core yMin]) / $height)) * $height}]
+  set y1 [expr {[$core yMin] + int(floor(double($y1 - [$core yMin]) / $height)) * $height}]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}$box
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
   set group [odb::dbGroup_create $region $name]
   set members 0
   foreach inst [$block getInsts] {
@@ -94,16 +106,18 @@ proc egress_region {block name box patterns} {
 }
 
 set core [$block getCoreArea]
+# A box 6 um deep and 7 um high keeps every cell centre within 10 um of the pin.
 set reach [expr {round(10.0 * $dbu)}]
 lassign [pin_box $block out_ready] ready_low ready_high
 set middle [expr {($ready_low + $ready_high) / 2}]
 egress_region $block egress_ready \
-  [list [expr {[$core xMax] - $reach}] [expr {$middle - $reach / 2}] [$core xMax] [expr {$middle + $reach / 2}]] \
+  [list [expr {[$core xMax] - round(6.0 * $dbu)}] [expr {$middle - round(3.5 * $dbu)}] [$core xMax] [expr {$middle + round(3.5 * $dbu)}]] \
   {u_egress.read_select* u_egress.out_valid* u_egress.out_full* u_egress.snapshot_done_toggle*}
 
 set beat_pins [list out_last out_valid]
 for {set bit 0} {$bit < 128} {incr bit} { lappend beat_pins "out_data\[$bit\]" }
 lassign [pin_box $block $beat_pins] beat_low beat_high
 egress_region $block egress_output \
-  [list [expr {[$core xMax] - 2 * $reach}] [expr {$beat_low - $reach / 2}] [$core xMax] [expr {$beat_high + $reach / 2}]] \
+  [list [expr {[$core xMax] - round(6.0 * $dbu) - 2 * $reach}] [expr {$beat_low - $reach / 2}] \
+    [expr {[$core xMax] - round(6.0 * $dbu)}] [expr {$beat_high + $reach / 2}]] \
   {u_egress.out_entry*}
