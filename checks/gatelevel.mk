@@ -77,9 +77,11 @@ scan-shift-cut: scan-shift
 # March run over all 72 memories on the flat netlist, then one with a stuck bit
 # The bench's own fault is taken unless plusargs such as +fault_tile=2 +fault_memory=3 are given.
 GATE_MBIST_FAULT ?=
+# +clk_period_ps=909 runs it at the speed grade's clock
+GATE_MBIST_PLUSARGS ?=
 .PHONY: gate-mbist
 gate-mbist: gatelevel-netlists $(GATELEVEL_BUILD)/cells/asap7_L.v $(GATELEVEL_BUILD)/cells/asap7_SL.v
-	printf '%s\n' $(GATELEVEL_TOP_FILES) checks/gate_mbist/gate_mbist_tb.sv $(GATE_MBIST_FAULT) > $(GATELEVEL_BUILD)/gate_mbist.f
+	printf '%s\n' $(GATELEVEL_TOP_FILES) checks/gate_mbist/gate_mbist_tb.sv $(GATE_MBIST_FAULT) $(GATE_MBIST_PLUSARGS) > $(GATELEVEL_BUILD)/gate_mbist.f
 	$(SIM_RUN) gate_mbist_tb $(GATELEVEL_BUILD)/gate_mbist.f $(GATELEVEL_BUILD)/gate_mbist.log gates gate_mbist
 	grep -q '^gate_mbist PASS' $(GATELEVEL_BUILD)/gate_mbist.log
 

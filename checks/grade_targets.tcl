@@ -55,7 +55,7 @@ proc cells_to_registers {net} {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
         lappend cells "[$inst getName]:$master"
-        if {[[$inst findITerm CLK] ne "NULL"] || [[$inst getMaster] isBlock]} continue
+        if {[$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock]} continue
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
         }

@@ -1,5 +1,5 @@
 // March run over all 72 memories on the flat netlist, clean and with one stuck bit
-`timescale 1ns/10ps
+`timescale 1ns/1ps
 
 module gate_mbist_tb;
   import cvu_pkg::*;
@@ -81,8 +81,11 @@ module gate_mbist_tb;
   );
 
   // Clocks
-  // axi_clk is clk divided by two, rising with clk.
-  always #0.5 clk = ~clk;
+  // axi_clk is clk divided by two, rising with clk. +clk_period_ps=909 runs the
+  // speed grade's clock.
+  int unsigned clk_period_ps = 1000;
+  initial void'($value$plusargs("clk_period_ps=%d", clk_period_ps));
+  always #(clk_period_ps / 2000.0) clk = ~clk;
   always @(posedge clk) axi_clk <= ~axi_clk;
   always @(posedge clk) cycle <= cycle + 1;
 
