@@ -473,9 +473,11 @@ and without ``-scene`` it stops with an error.
        that count. With 375 BUFx2 (27.3 um2) the routed tile reads about
        54.6% against the 54.4% estimate, still within 55.0%. HB cells give
        the same delay in less area.
-     - post-tree hold at FF of the grade's tile with the hold cells on
-       memory inputs counted, both modes; floorplan check on the routed
-       tile (planned)
+     - run 017: the hook keeps the tap that leaves the inputs the most hold
+       slack, memories 3.8 to 9.9 ps late at FF after the tree, inputs'
+       worst hold before repair -12.0 ps (x buffer) and 444 hold cells
+       (36.1 um2) on memory inputs after routing; the routed tile misses
+       the floorplan check for other reasons (56.03%)
    * - M2
      - The plan's figure covers the functional drivers only. In ``mbist``
        the collars' command registers drive the memory pins through the
@@ -509,8 +511,9 @@ and without ``-scene`` it stops with an error.
        memory, and the x buffer's ``bc_data_q`` with its collar, are kept
        under one second-level buffer of the tree. Inputs left with a high
        common point count against the reserve of M1.
-     - post-tree report of the common buffer and hold slack for every
-       memory input at FF (planned)
+     - run 017: tap chosen by worst hold slack at either corner with the
+       derates counted, reported for each memory after the tree; the
+       drivers are not yet kept under one second-level buffer (pending)
    * - M4
      - The plan says the memories move 40 to 50 ps earlier. That figure is
        the skew at slow after the derates, which stay. The clock itself
