@@ -350,6 +350,36 @@ Interface, and they stay in the draws as survivors.
        (``cvu_mbist_collar``)
      - survives, changes no port within Interface (traced)
 
+The draws were repeated on the grade's RTL (run record 017) with the same
+settings. The tile's draw catches 29 of 30 and 20 of 20, with 100% of lines
+and branches covered. Its survivor, mutant 12, is mutant 11 above under a
+new number, and ``make check-lane-swap`` passes on the grade's RTL. The
+top's draw catches 27 of 30 and 19 of 20, with 99.8% of lines and 99.8% of
+branches covered (lines 119 and 120 of ``cvu_delta_divide`` are not
+reached). Its survivors 7 and 108 are mutants 6 and 106 above. Two are new,
+and neither has a test or a proof yet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Mutant
+     - Verdict
+   * - ``cvu_top``, all
+     - 31, bit 7 of tile 7's ``sum_off`` output register inverted
+       (``cvu_tile``)
+     - survives. The bit moves the top's ``S_off`` by 128, which the
+       cases' ``DELTA`` does not show after the divide's rounding. A case
+       whose delta lies on a rounding boundary of ``S_off`` would catch it
+       and is not written yet.
+   * - ``cvu_top``, all
+     - 32, the reset of lane 3's ``square_update`` in tile 6 taken away
+       (``cvu_lane``)
+     - survives. The two valid flops are loaded from the write stage's
+       valid in every cycle, so an unknown value after reset is gone two
+       cycles later, long before the clear ends and a sweep can start. This
+       is reasoning over the RTL, not a proof or a trace.
+
 Mutants 14 and 16 change the rounding carry of the dithered update for
 ``k`` of 8 to 15 (14) and of 14 and 15 (16). The ``k15`` case selected both,
 but its delta clamps to 1.0 on every tick, so its snapshot shows only

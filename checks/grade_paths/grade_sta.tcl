@@ -135,6 +135,14 @@ foreach check {setup hold} side {max min} {
     -slack_max -0.0001 -sort_by_slack]
   puts $summary [format "grade %s %s: worst %s ps, TNS %s ps, %d failing endpoints" $tag $check \
     [ps $worst] [ps $total] [llength $ends]]
+
+  # Worst path of the check, failing or not, in full
+  set worst_path [lindex [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1] 0]
+  if {$worst_path ne ""} {
+    puts $summary [format "grade %s %s worst path: %s -> %s" $tag $check \
+      [get_full_name [get_property $worst_path startpoint]] [get_full_name [get_property $worst_path endpoint]]]
+    report_checks -path_delay $side -group_path_count 1 -digits 1 > $out.$check.worst.rpt
+  }
   set counts {}
   foreach end $ends {
     set start [get_full_name [get_property $end startpoint]]
