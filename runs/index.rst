@@ -181,3 +181,13 @@ files rest on their typical-only abstract models and are estimates.
      - n/a
      - tile 3,518, top 4,759
      - `016 <016-grade-bench.rst>`_
+   * - 017
+     - both
+     - the speed grade's first full pass, one layout for all four configurations (not signed off)
+     - tile +76.3 at 1.0 GHz and -14.7 at 909 ps (``scan_in``), top +117.1 and +26.1
+     - tile_1g1 -56.2
+     - tile -0.5 (``scan_in``), top +17.8
+     - tile 1, top 37 (global route)
+     - 0 (router); sign-off DRC passed at the tile, not reached at the top
+     - tile 3,714.6, top 5,294.8
+     - `017 <017-grade-first-pass.rst>`_

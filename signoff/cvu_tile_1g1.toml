@@ -9,6 +9,11 @@ synth = "build/tile/synth/cvu_tile.v"
 def = "build/tile/views/cvu_tile_6_final.def"
 gds = "build/tile/views/cvu_tile_6_final.gds"
 
+# The memories at the grade's clock. The top takes each tile's power from its views.
+[power]
+macro_mw.fakeregfile_128x64 = 2.2
+macro_mw.fakeregfile_64x64 = 1.1
+
 [[mode]]
 name = "func"
 sdc = ["build/grade/constraints/tile/func.sdc"]

@@ -10,11 +10,6 @@ synth = "build/top/synth/cvu_top.v"
 def = "build/top/views/cvu_top_6_final.def"
 gds = "build/top/views/cvu_top_6_final.gds"
 
-# The memories inside the tiles, at the grade's clock
-[power]
-macro_mw.fakeregfile_128x64 = 2.2
-macro_mw.fakeregfile_64x64 = 1.1
-
 [[mode]]
 name = "func"
 sdc = ["build/grade/constraints/top/func.sdc"]

@@ -137,7 +137,7 @@ foreach check {setup hold} side {max min} {
     [ps $worst] [ps $total] [llength $ends]]
 
   # Worst path of the check, failing or not, in full
-  set worst_path [lindex [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1] 0]
+  set worst_path [lindex [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 0]
   if {$worst_path ne ""} {
     puts $summary [format "grade %s %s worst path: %s -> %s" $tag $check \
       [get_full_name [get_property $worst_path startpoint]] [get_full_name [get_property $worst_path endpoint]]]
