@@ -271,9 +271,10 @@ as one 128-bit beat a cycle, 4,096 beats, with ``out_last`` on the last.
 
 Read requests are made at the east end, run west to the start of the rows,
 and then travel east along each row with the same register stages as the
-returning data. Every tile then has the same round trip of 16 cycles, and a
-change of tile leaves no bubble. The egress FIFO holds one round trip of beats
-and the two cycles that a credit takes to return, 18 beats, and the request
+returning data. Every tile then has the same round trip of 17 cycles (16 in
+release 1.0, whose scalers had one stage less), and a change of tile leaves no
+bubble. The egress FIFO holds one round trip of beats and the two cycles that
+a credit takes to return, 19 beats (18 in release 1.0), and the request
 side only
 issues a read when it holds a credit for its beat. A stall on ``out_ready``
 therefore loses and repeats nothing, and with ``out_ready`` high the 4,096
