@@ -248,6 +248,13 @@ Own checks
    cvu_tile: 24509 cells, RVT 17063, LVT 2709, SLVT 4737, SLVT share 19.3% (limit 32%)
    cvu_top: 34613 cells, RVT 26503, LVT 5578, SLVT 2532, SLVT share 7.3% (limit 32%)
 
+The memory clear keeps its 128 writes in the RTL. On the routed netlists at
+0.909 ns (the gate-level bench of ``cvu_top_1g1``, run ``reset_core``),
+snapshots requested 7, 73 and 135 cycles after ``rst_n`` rose left their
+first beat 159 cycles after it, and one requested at 153 cycles left at 175.
+The bench prints no figure for the clear itself, so its length is seen only
+through those first beats, as the verification notes say.
+
 The March run ran on the routed netlists at a 909 ps clock
 (``+clk_period_ps=909``), with the fail flags read over AXI4-Lite, and its
 second run with a stuck bit failed as it must. The chain map was
