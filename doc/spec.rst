@@ -809,8 +809,10 @@ clocks and port prefixes of release 1.0.
 The grade's constraints are not written by hand. ``scripts/grade_sdc.py``
 writes them from the committed ones with the period and what follows from it
 as the only change: the clock, the reset bounds of one period (909 and
-1,818 ps), the top's chain ends in the functional modes (a fifth of the
-period, 181.8 ps) and the cycles of ``scan_en`` in the layout variants. Those
+1,818 ps) and the cycles of ``scan_en`` in the layout variants. The top's
+chain ends in the functional modes keep their 200 ps, the least that the
+grade's limits allow outside the block (run record 017 read 181.8 ps, a fifth
+of the period, and failed that limit). Those
 are the cycles of each clock in the 10 ns shift period, rounded down so that
 ``scan_en`` never gets more than its 10 ns: 11 of ``clk`` and 5 of
 ``axi_clk``, where 10 / 1.818 gives 5.5. Nothing else is rounded, and the
@@ -1210,9 +1212,8 @@ chain ends miss by up to 39.1 ps in the tile, where three hold buffers stand
 between ``scan_in`` and the first flop. On the grade's routed top the budgets
 are measured again at both corners over all eight tiles, and each maximum is
 the worst measured delay plus 50 ps instead of 100 ps, with at least 150 ps
-left to the tile. The top's chain ends in the functional modes count from
-181.8 ps outside the block instead of 200 ps, so their measured delays fall by
-about 18 ps.
+left to the tile. The top's chain ends in the functional modes keep 200 ps
+outside the block, as in release 1.0.
 
 The two valid outputs are the exception to the 150 ps. Their top paths take
 675 ps (``snap_valid``) and 712 ps (``sum_valid``), so by the rule the tile

@@ -40,10 +40,9 @@ def figures(core):
     result = {
         "core": core,
         "axi": axi,
-        "fifth": core / 5,
         "cycles": {"clk": whole_cycles(core), "axi_clk": whole_cycles(axi)},
     }
-    for name in ("core", "axi", "fifth"):
+    for name in ("core", "axi"):
         ps(result[name])
     return result
 
@@ -113,11 +112,10 @@ COMMAND_RULES = [
     Rule("load", r"set_load (?P<value>\S+) ", kept(4)),
     # Port budgets are kept. The tile's are the top's measured wire and logic
     # delays with a margin, and the scan figures in shift count on the 10 ns shift
-    # period. Only the top's chain ends in the functional modes take a fifth of
-    # the core period.
+    # period. The top's chain ends in the functional modes keep their 200 ps too,
+    # the least that the grade's limits allow outside the block.
     Rule("port budget", r"set_(input|output)_delay \{\*\}\$\w+ -(max|min) (?P<value>-?\S+) ",
-         mapped({**{v: None for v in (0, 450, 500, 900, 600, 740, 750, 710, 720, -40, -10, 2000, 4000, 4170)},
-                 SOURCE_CORE / 5: lambda old, new: ps(new["fifth"])})),
+         kept(0, 200, 450, 500, 900, 600, 740, 750, 710, 720, -40, -10, 2000, 4000, 4170)),
     Rule("scan enable cycles",
          r"set_multicycle_path -(?P<kind>setup|hold)(?: -end)? (?P<value>\d+) -from \[get_ports scan_en\]"
          r"(?: -to \[get_clocks (?P<clock>\w+)\])?", multicycle),

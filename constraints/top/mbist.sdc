@@ -75,9 +75,10 @@ set_output_delay {*}$axi_edge -max 900 $axi_outputs
 set_output_delay {*}$axi_edge -min 0 $axi_outputs
 
 # Scan
-# The chain ends carry nothing outside shift. They keep a fifth of the core period
-# outside the block, which holds the stitched chain ends near their pins. The last two
-# chains of the chain map are the AXI flops' own and count from axi_clk.
+# The chain ends carry nothing outside shift. They keep 200 ps outside the block
+# (a fifth of 1.0 ns, the least that the limits allow at either period), which
+# holds the stitched chain ends near their pins. The last two chains of the chain map
+# are the AXI flops' own and count from axi_clk.
 set chain_count [llength [get_ports scan_in*]]
 set core_chain_ports {}
 set axi_chain_ports {}
