@@ -180,7 +180,10 @@ estimate_parasitics -placement
 # Hold cells placed on paths that are short of setup at 909 ps cost the grade more
 # than any single path, so hold repair never spends setup slack below the margin.
 repair_timing_helper -setup
+source [file join [file dirname [info script]] hold_free.tcl]
+hold_free_begin
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN) \
   -repair_tns $::env(TNS_END_PERCENT) -verbose
+hold_free_end
 detailed_placement
 check_placement -verbose

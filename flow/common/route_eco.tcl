@@ -24,7 +24,10 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
+source [file join [file dirname [info script]] hold_free.tcl]
+hold_free_begin
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN)
+hold_free_end {}
 detailed_placement
 
 # Nets of new, resized or moved cells lose their old wires, so the router takes them again

@@ -59,6 +59,10 @@ export PLACE_DENSITY = 0.45
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/fences.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/mode_pin_buffers.tcl
+# Port buffers are plain buffers, never cells of the hold cell family, which the
+# top's empty list of barred cells would otherwise give as the smallest buffer
+# (Specification, Repair settings).
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
 export SCAN_CHAIN_LIMIT = 300
 export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
 
@@ -89,6 +93,13 @@ export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 20
 # Hold repair keeps 30 ps of setup slack in hand (Specification, Repair settings).
 export HOLD_SETUP_MARGIN = 30
+# out_ready reaches the egress output stage through its port buffer and at most
+# three gates, and gets no hold cell: its cone is kept from hold repair, and a plain
+# buffer goes behind the port buffer only if its hold falls below 5 ps
+# (flow/common/hold_free.tcl; Specification, Top: egress and out_ready).
+export HOLD_FREE_INPUTS = out_ready
+export HOLD_FREE_MARGIN = 5
+export HOLD_FREE_BUFFER = BUFx2_ASAP7_75t_R
 
 # The routed top gets a setup and hold ECO on its extracted wires. The margins
 # cover the difference to sign-off's extraction and timing.

@@ -1,0 +1,85 @@
+# Inputs kept free of hold cells (Specification, Repair settings)
+# HOLD_FREE_INPUTS names input ports whose paths to their registers get no hold
+# cell: the nets and cells from each port to its endpoints are kept from the hold
+# repair, and released after it. If the hold of those endpoints then falls below
+# HOLD_FREE_MARGIN ps at a corner, the port's buffer gets plain buffers
+# (HOLD_FREE_BUFFER) behind it, one at a time, until the margin holds or
+# HOLD_FREE_MAX_BUFFERS are placed. Sourced by the hold repair of the tree and of
+# the route ECO, inside a procedure of the flow: shared names are global. On the
+# routed database the new buffer's net keeps no extracted wire until it is routed,
+# so the ECO times it without one.
+
+proc ::hold_free_cone {port_name} {
+  set port [get_ports -quiet $port_name]
+  if {$port eq ""} {
+    utl::error FLW 90 "hold-free input $port_name: no such port"
+  }
+  set pins [get_fanout -from $port -flat]
+  set nets {}
+  set cells {}
+  set ends [get_fanout -from $port -flat -endpoints_only]
+  set end_names [lmap pin $ends {get_full_name $pin}]
+  foreach pin $pins {
+    if {[get_full_name $pin] in $end_names} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} { lappend nets [get_full_name $net] }
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell ne "" && [get_full_name $cell] ne ""} { lappend cells [get_full_name $cell] }
+  }
+  list [lsort -unique $nets] [lsort -unique $cells] $end_names
+}
+
+proc ::hold_free_begin {} {
+  set ::hold_free_kept {}
+  if {![info exists ::env(HOLD_FREE_INPUTS)] || $::env(HOLD_FREE_INPUTS) eq ""} return
+  foreach port_name $::env(HOLD_FREE_INPUTS) {
+    lassign [::hold_free_cone $port_name] nets cells ends
+    foreach net $nets { set_dont_touch [get_nets $net] }
+    foreach cell $cells { set_dont_touch [get_cells $cell] }
+    lappend ::hold_free_kept [list $port_name $nets $cells $ends]
+    puts [format "Hold-free input %s: %d nets and %d cells kept from hold repair, %d endpoints" \
+      $port_name [llength $nets] [llength $cells] [llength $ends]]
+  }
+}
+
+proc ::hold_free_slack {ends} {
+  set worst 1e9
+  foreach end $ends {
+    set slack [get_property [get_pins $end] slack_min]
+    if {$slack ne "" && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+proc ::hold_free_end {{refresh {estimate_parasitics -placement}}} {
+  if {![info exists ::hold_free_kept]} return
+  set margin [expr {[info exists ::env(HOLD_FREE_MARGIN)] ? $::env(HOLD_FREE_MARGIN) : 5}]
+  set limit [expr {[info exists ::env(HOLD_FREE_MAX_BUFFERS)] ? $::env(HOLD_FREE_MAX_BUFFERS) : 4}]
+  set cell [expr {[info exists ::env(HOLD_FREE_BUFFER)] ? $::env(HOLD_FREE_BUFFER) : "BUFx2_ASAP7_75t_R"}]
+  foreach entry $::hold_free_kept {
+    lassign $entry port_name nets cells ends
+    foreach net $nets { unset_dont_touch [get_nets $net] }
+    foreach name $cells { unset_dont_touch [get_cells $name] }
+    set slack [::hold_free_slack $ends]
+    set added 0
+    while {$slack < $margin && $added < $limit} {
+      # The port's own net feeds the port buffer; the buffer's output net takes the delay.
+      set port_net [get_nets -of_objects [get_ports $port_name]]
+      set loads [get_pins -quiet -of_objects $port_net -filter "direction == input"]
+      if {[llength $loads] != 1} {
+        utl::error FLW 91 "hold-free input $port_name: expected one port buffer, found [llength $loads] loads"
+      }
+      set buffer_out [get_pins -of_objects [get_cells -of_objects $loads] -filter "direction == output"]
+      set next_net [get_nets -of_objects $buffer_out]
+      set load_pins [get_pins -of_objects $next_net -filter "direction == input"]
+      insert_buffer -buffer_cell $cell -load_pins $load_pins -buffer_name hold_free_${port_name} \
+        -net_name hold_free_${port_name}
+      incr added
+      if {$refresh ne ""} { {*}$refresh }
+      set slack [::hold_free_slack $ends]
+    }
+    puts [format "Hold-free input %s: worst hold %+.1f ps over %d endpoints, %d plain buffers added" \
+      $port_name $slack [llength $ends] $added]
+  }
+  set ::hold_free_kept {}
+}
