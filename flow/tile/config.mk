@@ -58,6 +58,10 @@ export MAX_ROUTING_LAYER = M6
 
 # Placement
 export PLACE_DENSITY = 0.62
+# Each lane's d register is kept under its channel, near its read registers
+export PRE_GLOBAL_PLACE_TCL = $(TILE_FLOW)/regions.tcl
+export LANE_REGION_SIDE = 6
+export LANE_REGION_DEPTH = 18
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
 export SCAN_CHAINS = 20
 export SCAN_CHAIN_LIMIT = 300
