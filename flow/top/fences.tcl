@@ -32,6 +32,19 @@ set rows [expr {round($fence_height * $dbu / $row_height)}]
 set fence_low [expr {($strip_low + $strip_high) / 2 - $rows / 2 * $row_height}]
 set fence_high [expr {$fence_low + $rows * $row_height}]
 
+# Channel mouths
+# The strip's horizontal wires all pass the channels between the tiles, and the
+# placer filled the channels' mouths in the strip with logic: 30 of the 49 gcell
+# edges over their adjusted capacity after global routing lay in and beside the
+# mouth between tiles 2 and 3 (run record 018, first top). A soft blockage keeps
+# global placement out of each mouth.
+foreach column {0 1 2} {
+  set next [expr {$column + 1}]
+  set blockage [odb::dbBlockage_create $block $column_high($column) $strip_low $column_low($next) $strip_high]
+  $blockage setSoft
+  puts [format "Soft blockage over the channel mouth between tiles %d and %d" $column $next]
+}
+
 # One exclusive region a column
 foreach column {0 1 2 3} {
   set region [odb::dbRegion_create $block "column_$column"]
@@ -75,7 +88,7 @@ proc pin_box {block names} {
 
 # Region boxes snap inwards to the site and row grid of the core, or the detailed
 # placer finds no legal site inside them.
-proc egress_region {block name box patterns} {
+proc snap_box {block box} {
   set core [$block getCoreArea]
   set site [[lindex [$block getRows] 0] getSite]
   set width [$site getWidth]
@@ -85,6 +98,11 @@ proc egress_region {block name box patterns} {
   set x1 [expr {[$core xMin] + int(floor(double($x1 - [$core xMin]) / $width)) * $width}]
   set y0 [expr {[$core yMin] + int(ceil(double($y0 - [$core yMin]) / $height)) * $height}]
   set y1 [expr {[$core yMin] + int(floor(double($y1 - [$core yMin]) / $height)) * $height}]
+  list $x0 $y0 $x1 $y1
+}
+
+proc egress_region {block name box patterns} {
+  lassign [snap_box $block $box] x0 y0 x1 y1
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region $x0 $y0 $x1 $y1
@@ -105,6 +123,12 @@ proc egress_region {block name box patterns} {
   puts "Region $name: $members cells"
 }
 
+# A further box of a region, snapped as the first
+proc egress_box {block name box} {
+  lassign [snap_box $block $box] x0 y0 x1 y1
+  odb::dbBox_create [$block findRegion $name] $x0 $y0 $x1 $y1
+}
+
 set core [$block getCoreArea]
 # A box 6 um deep and 7 um high keeps every cell centre within 10 um of the pin.
 set reach [expr {round(10.0 * $dbu)}]
@@ -117,7 +141,21 @@ egress_region $block egress_ready \
 set beat_pins [list out_last out_valid]
 for {set bit 0} {$bit < 128} {incr bit} { lappend beat_pins "out_data\[$bit\]" }
 lassign [pin_box $block $beat_pins] beat_low beat_high
+# The output registers' region reaches the core's edge above and below the
+# out_ready box, so that they spread over the whole east margin: in a column 20 um
+# wide, 16 of the 49 gcell edges over capacity lay among them (run record 018, first
+# top).
+set ready_box [lindex [[$block findRegion egress_ready] getBoundaries] 0]
+set output_west [expr {[$core xMax] - round(6.0 * $dbu) - 2 * $reach}]
+set output_low [expr {$beat_low - $reach / 2}]
+set output_high [expr {$beat_high + $reach / 2}]
+if {[$ready_box yMin] <= $output_low || [$ready_box yMax] >= $output_high} {
+  utl::error FLW 63 "the out_ready box does not lie within the output registers' pin span"
+}
 egress_region $block egress_output \
-  [list [expr {[$core xMax] - round(6.0 * $dbu) - 2 * $reach}] [expr {$beat_low - $reach / 2}] \
-    [expr {[$core xMax] - round(6.0 * $dbu)}] [expr {$beat_high + $reach / 2}]] \
+  [list $output_west $output_low [$core xMax] [$ready_box yMin]] \
   {u_egress.out_entry*}
+egress_box $block egress_output \
+  [list $output_west [$ready_box yMin] [$ready_box xMin] [$ready_box yMax]]
+egress_box $block egress_output \
+  [list $output_west [$ready_box yMax] [$core xMax] $output_high]
