@@ -115,7 +115,8 @@ COMMAND_RULES = [
     # period. The top's chain ends in the functional modes keep their 200 ps too,
     # the least that the grade's limits allow outside the block.
     Rule("port budget", r"set_(input|output)_delay \{\*\}\$\w+ -(max|min) (?P<value>-?\S+) ",
-         kept(0, 200, 450, 500, 900, 600, 740, 750, 710, 720, -40, -10, 2000, 4000, 4170)),
+         kept(0, 200, 450, 500, 900, 600, 740, 750, 710, 720, -40, -10, 2000, 4000, 4170,
+              640, 650, 700, -20, -30, -50)),
     Rule("scan enable cycles",
          r"set_multicycle_path -(?P<kind>setup|hold)(?: -end)? (?P<value>\d+) -from \[get_ports scan_en\]"
          r"(?: -to \[get_clocks (?P<clock>\w+)\])?", multicycle),
