@@ -128,3 +128,24 @@ check-lane-swap: | $(CHECKS_BUILD)
 	sby -f -d $(LANE_SWAP_BUILD)/lane checks/lane_swap/lane_swap.sby lane > $(LANE_SWAP_BUILD)/lane.log 2>&1 || { tail -5 $(LANE_SWAP_BUILD)/lane.log; exit 1; }
 	sby -f -d $(LANE_SWAP_BUILD)/memory checks/lane_swap/lane_swap.sby memory > $(LANE_SWAP_BUILD)/memory.log 2>&1 || { tail -5 $(LANE_SWAP_BUILD)/memory.log; exit 1; }
 	grep -h 'DONE (PASS' $(LANE_SWAP_BUILD)/lane.log $(LANE_SWAP_BUILD)/memory.log
+
+# Tile 7's sum_off with bit 7 inverted (mutant 31 of the top's draw)
+# Both copies are made in the build folder. The one whose register holds its
+# inverted output, as the drawn mutant does, must change no port. The one that
+# only offsets the output by 128 must show in DELTA, on the stimulus's
+# rounding boundaries.
+SUM_OFF_BUILD = $(CHECKS_BUILD)/sum_off
+.PHONY: check-sum-off
+check-sum-off: | $(CHECKS_BUILD)
+	rm -rf $(SUM_OFF_BUILD) && mkdir -p $(SUM_OFF_BUILD)
+	python3 checks/sum_off/stimulus.py $(SUM_OFF_BUILD)
+	for variant in hold offset; do \
+	  python3 checks/sum_off/mutate.py $$variant $(SUM_OFF_BUILD)/$$variant || exit 1; \
+	  printf '%s\n' $(XCHECK_RTL) $(XCHECK_MEMORIES) $(SUM_OFF_BUILD)/$$variant/cvu_tile_m31.sv \
+	    $(SUM_OFF_BUILD)/$$variant/cvu_top_m31.sv checks/sum_off/sum_off_tb.sv +stimulus=$(SUM_OFF_BUILD) \
+	    > $(SUM_OFF_BUILD)/$$variant.f; \
+	done
+	$(SIM_RUN) cvu_sum_off_tb $(SUM_OFF_BUILD)/hold.f $(SUM_OFF_BUILD)/hold.log rtl sum_off
+	! $(SIM_RUN) cvu_sum_off_tb $(SUM_OFF_BUILD)/offset.f $(SUM_OFF_BUILD)/offset.log rtl sum_off > /dev/null 2>&1
+	grep '^sum_off FAIL .* differs from the design on s_axi_rdata' $(SUM_OFF_BUILD)/offset.log
+	@echo "check-sum-off: the held inversion changed no port, the offset changed DELTA"

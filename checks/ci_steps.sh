@@ -29,6 +29,7 @@ function_lane() {
   step tile-function signoff run -j 8 signoff/cvu_tile.toml --only lock,design,bench --out build/ci/tile_function
   step xcheck-rtl make --no-print-directory xcheck-rtl
   step lane-swap make --no-print-directory check-lane-swap
+  step sum-off make --no-print-directory check-sum-off
   step multiplier make --no-print-directory check-multiplier
   step squarer bash -c 'make --no-print-directory squarer-rtl && git diff --exit-code rtl/tile/cvu_squarer.sv && make --no-print-directory check-squarer'
   step bist-map bash -c 'make --no-print-directory bist-map && git diff --exit-code doc/bist_map.csv'
