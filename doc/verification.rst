@@ -356,8 +356,7 @@ and branches covered. Its survivor, mutant 12, is mutant 11 above under a
 new number, and ``make check-lane-swap`` passes on the grade's RTL. The
 top's draw catches 27 of 30 and 19 of 20, with 99.8% of lines and 99.8% of
 branches covered (lines 119 and 120 of ``cvu_delta_divide`` are not
-reached). Its survivors 7 and 108 are mutants 6 and 106 above. Two are new,
-and neither has a test or a proof yet:
+reached). Its survivors 7 and 108 are mutants 6 and 106 above. Two are new:
 
 .. list-table::
    :header-rows: 1
@@ -368,10 +367,7 @@ and neither has a test or a proof yet:
    * - ``cvu_top``, all
      - 31, bit 7 of tile 7's ``sum_off`` output register inverted
        (``cvu_tile``)
-     - survives. The bit moves the top's ``S_off`` by 128, which the
-       cases' ``DELTA`` does not show after the divide's rounding. A case
-       whose delta lies on a rounding boundary of ``S_off`` would catch it
-       and is not written yet.
+     - survives, changes no port (traced, ``make check-sum-off``)
    * - ``cvu_top``, all
      - 32, the reset of lane 3's ``square_update`` in tile 6 taken away
        (``cvu_lane``)
@@ -434,6 +430,29 @@ same address and with the same write in the same cycle, so the data are the
 same. The extra reads land in cycles whose data nothing uses. The memory's
 write pins are unchanged, and the stuck-bit fault model of the testbench
 acts on the read address alone, so no fault makes the extra reads visible.
+
+Mutant 31 inverts the Q pin of tile 7's ``sum_off`` register in a netlist
+where the load enable is a multiplexer that feeds Q back, so after each load
+bit 7 flips in every cycle. The column takes a tile's sums only while its
+``sum_valid`` is high, which is exactly one cycle after the load, and in
+that cycle the bit is back to its true value. We read the mutant this way
+from the draw's note and because a plain offset of 128 on the output would
+not survive. It moves ``S_off`` by 128, and ``extremes`` fails on it at case
+``k14`` (``DELTA`` 0x00005655 after tick 1, expected 0x00008000).
+
+``make check-sum-off`` runs ``cvu_top`` beside a copy whose tile 7 has the
+register changed as the draw changes it, over three ticks with ``k`` of 3
+and a snapshot, and compares every output port of the two in every cycle.
+It also checks ``DELTA``, ``MU`` and the sum of the snapshot beats against
+the model. The model picks the returns so that moving tile 7's ``S_off`` by
+128 changes ``DELTA`` by one on ticks 2 and 3, with bit 7 of the tile's sum
+clear on one tick and set on the other. On this stimulus the copy's
+``sum_off`` differs in 3,049 of 6,087 cycles, never while ``sum_valid`` is
+high, and no port differs. The check then runs a copy whose register holds
+the true value and offsets only its output, and expects it to fail, which
+it does on ``DELTA`` after tick 2 (0x00007945, design 0x00007946). This is
+one trace and the reasoning above, not a proof, and the sign-off draw still
+counts mutant 31 as a survivor.
 
 Faults at a tick boundary
 -------------------------
@@ -544,6 +563,10 @@ out of the repository:
    * - lane word swap proof
      - a lane copy that inverts bit 2 of the read address but not of the
        write address, and one whose ``read_entry`` depends on ``stage0_word``
+   * - tile 7's ``sum_off`` beside the design
+     - the copy that only offsets the output by 128 (in every run of the
+       check), an unchanged tile as the copy, and the model's ``DELTA`` after
+       tick 3 and its snapshot sum each changed by one
 
 The flow's equivalence check compares the netlist with its scan outputs
 removed. It therefore missed a netlist fault that joined a flop's constant
