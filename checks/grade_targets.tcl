@@ -107,7 +107,9 @@ if {$::env(TARGET_LEVEL) eq "tile"} {
     report_target "u_egress.$name within 10 um of out_ready" [expr {$worst <= 10.0}] [format "%.1f um" $worst]
   }
   set cells [cells_to_registers [$bterm getNet]]
-  set hold [lsearch -all -inline -regexp $cells {^hold|:HB}]
+  # Hold repair's cells and the hold cell family; a plain buffer that gives the
+  # input delay (out_ready_delay) is what the plan allows in their place
+  set hold [lsearch -all -inline -regexp $cells {^hold\d+:|:HB}]
   report_target "no hold cell on out_ready" [expr {![llength $hold]}] \
     "[llength $cells] cells to the registers: [join $cells { }]"
 

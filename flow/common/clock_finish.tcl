@@ -182,8 +182,10 @@ estimate_parasitics -placement
 repair_timing_helper -setup
 source [file join [file dirname [info script]] hold_free.tcl]
 hold_free_begin
+hold_cells_allow
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN) \
   -repair_tns $::env(TNS_END_PERCENT) -verbose
+hold_cells_bar
 hold_free_end
 detailed_placement
 check_placement -verbose

@@ -72,8 +72,8 @@ proc ::hold_free_end {{refresh {estimate_parasitics -placement}}} {
       set buffer_out [get_pins -of_objects [get_cells -of_objects $loads] -filter "direction == output"]
       set next_net [get_nets -of_objects $buffer_out]
       set load_pins [get_pins -of_objects $next_net -filter "direction == input"]
-      insert_buffer -buffer_cell $cell -load_pins $load_pins -buffer_name hold_free_${port_name} \
-        -net_name hold_free_${port_name}
+      insert_buffer -buffer_cell $cell -load_pins $load_pins -buffer_name ${port_name}_delay \
+        -net_name ${port_name}_delay
       incr added
       if {$refresh ne ""} { {*}$refresh }
       set slack [::hold_free_slack $ends]
@@ -82,4 +82,45 @@ proc ::hold_free_end {{refresh {estimate_parasitics -placement}}} {
       $port_name $slack [llength $ends] $added]
   }
   set ::hold_free_kept {}
+}
+
+# Hold cells for hold repair only
+# HOLD_ONLY_CELLS names library cells that the level's barred list keeps from every
+# other repair, so that port buffers and setup repair never take a hold cell. Hold
+# repair may use them, and they are barred again after it.
+# Hold repair also resizes the buffers that it finds on a path, port buffers among
+# them (132 of the top's became HB1xp67 and HB2xp67), so port buffers are kept from
+# it while the hold cells are allowed, and hold cells go behind them instead.
+proc ::port_buffers {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] isBlock] || ![regexp {^(BUF|HB)} $master]} continue
+      if {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal] ||
+          [$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]} {
+        lappend found [$inst getName]
+      }
+    }
+  }
+  lsort -unique $found
+}
+
+proc ::hold_cells_allow {} {
+  set ::hold_port_buffers {}
+  if {![info exists ::env(HOLD_ONLY_CELLS)] || $::env(HOLD_ONLY_CELLS) eq ""} return
+  foreach pattern $::env(HOLD_ONLY_CELLS) { unset_dont_use [get_lib_cells */$pattern] }
+  set ::hold_port_buffers [::port_buffers]
+  foreach name $::hold_port_buffers { set_dont_touch [get_cells $name] }
+  puts "Hold cells allowed for hold repair, [llength $::hold_port_buffers] port buffers kept from it"
+}
+
+proc ::hold_cells_bar {} {
+  if {![info exists ::env(HOLD_ONLY_CELLS)] || $::env(HOLD_ONLY_CELLS) eq ""} return
+  foreach pattern $::env(HOLD_ONLY_CELLS) { set_dont_use [get_lib_cells */$pattern] }
+  foreach name $::hold_port_buffers { unset_dont_touch [get_cells $name] }
+  set ::hold_port_buffers {}
 }

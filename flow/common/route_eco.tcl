@@ -26,7 +26,9 @@ repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
 source [file join [file dirname [info script]] hold_free.tcl]
 hold_free_begin
+hold_cells_allow
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN)
+hold_cells_bar
 hold_free_end {}
 detailed_placement
 

@@ -93,6 +93,8 @@ export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 20
 # Hold repair keeps 30 ps of setup slack in hand (Specification, Repair settings).
 export HOLD_SETUP_MARGIN = 30
+# The hold cell family is barred from every repair but hold repair (flow/top/level.mk).
+export HOLD_ONLY_CELLS = HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*
 # out_ready reaches the egress output stage through its port buffer and at most
 # three gates, and gets no hold cell: its cone is kept from hold repair, and a plain
 # buffer goes behind the port buffer only if its hold falls below 5 ps

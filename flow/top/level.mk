@@ -23,6 +23,12 @@ FLOW_SDC = build/grade/constraints/top/func.sdc
 $(BUILD)/stamps/synth.done: build/grade/sdc_changes.txt
 MODE_SDCS = constraints/top/func.sdc constraints/top/mbist.sdc constraints/top/shift.sdc
 
+# Cells kept out of the layout's repairs
+# The hold cell family serves hold repair alone (HOLD_ONLY_CELLS in the level's
+# configuration): the resizer took port buffers down to HB1xp67, the smallest buffer,
+# at 375 of the top's 555 ports.
+LAYOUT_DONT_USE = HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*
+
 # Slow-corner libraries of the three thresholds, then the tile
 SLOW_LIBS = $(foreach vt,RVT LVT SLVT,\
   $(ASAP7_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
