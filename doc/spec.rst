@@ -1179,6 +1179,18 @@ tree, paths within the east branch must share at least 80% of their insertion
 delay, its registers must lie within 20 ps of each other, and its launch at the
 column registers' mean.
 
+The branch was built in run record 018 and not kept. The hook put one
+BUFx16f amid the 4,616 registers of the egress (without its output stage),
+the reduction and the divide, and hung it on the trunk where the branch's
+mean arrival met the column registers'. The registers then lay within
+15.9 ps of each other at slow and 18.7 ps at FF, within 3.2 ps of the
+column registers' mean, but they shared only 43% of their insertion delay:
+the egress FIFO runs along the 22 um east margin, and the local tree below
+the buffer took about 250 ps at slow to cover it. Hold repair after the
+tree took 1,771 cells instead of 905, and global routing ended with 60
+tracks of overflow instead of 13. The branch needs the FIFO's entries at
+the strip's east end, or must leave the FIFO out, and is open.
+
 Repair settings
 ~~~~~~~~~~~~~~~
 
@@ -1197,6 +1209,14 @@ repairs keep hold cells off setup-critical inputs:
   and ``out_ready`` gets no hold cell;
 - setup repair keeps its margins of release 1.0 (15 ps at the top and 5 ps in
   the tile in the route ECO).
+
+At the top these are built as follows. Port buffers are BUFx2, and the
+hold cell family (HB1xp67 to HB4xp67) is barred from every repair except
+hold repair, which the resizer would otherwise use to shrink port buffers.
+During hold repair the port buffers and the cone of ``out_ready`` are kept
+from it, and a plain buffer goes behind the ``out_ready`` port buffer while
+its hold at FF is below 5 ps (one buffer on run record 018's top, which then
+reads +16.6 ps of hold at FF at sign-off).
 
 SLVT stays at most 32% of the cells. Release 1.0 has 6.6% in the tile and 7.2%
 at the top, and we plan for at most 20%.
@@ -1232,6 +1252,22 @@ and the repair could not put the delay back. The top's share of ``scan_in``
 is therefore at most 909 - 30 - 208.1 - 30 = 640 ps, whatever the measured
 delay gives, and the top keeps the 48 ps that are left of its margin.
 
+The budgets were measured on the grade's first two routed tops (run record
+018). The worst delays in func and mbist at either corner were 382.0 ps at
+the data inputs (``bc_valid``), 334.5 ps at the data outputs, 599.5 ps at
+``snap_valid``, 649.8 ps at ``sum_valid``, 592.9 ps at ``scan_in`` and
+509.3 ps at ``scan_out``, and the best were 2.0 to 2.1 ps at ``scan_in`` and
+``bc_data``, -3.3 ps at ``snap_valid`` and -26.8 ps at the BIST flags. The
+release rule's floor of 600 ps stays, since the tile's sign-off
+configuration asks for it at every port, so the tile's budgets are 600 ps
+for the data ports and the BIST flags, 650 ps for ``snap_valid``, 700 ps
+for ``sum_valid``, 640 ps for ``scan_in`` and 600 ps for ``scan_out``, with
+minimums of -20 ps on the data ports and ``scan_in``, -30 ps on
+``snap_valid``, -50 ps on the BIST flags and 0 elsewhere. The valid outputs
+thus keep 209 and 259 ps in the tile rather than 117 and 154 ps. The tile
+was laid out again with these budgets once, and the top laid out on it
+meets them at both corners in every mode (``make measure-port-budget``).
+
 Crosstalk on the nets over the tiles
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1263,6 +1299,17 @@ shields replace the free tracks beside the worst nets, and the repair is
 limited to the nets that still fail with coupling doubled. The same figure
 applies. A shield between every pair of chain wires would need 523 tracks and
 does not fit.
+
+Run record 018 tried the repair first. On the grade's top it added 4,637
+buffers on 4,612 nets, over the 3,000 allowed. The fallback then applies,
+and on the same top no path through the tile pins fails with coupling
+doubled: ``make grade-coupling`` reads +36.2 ps of setup at slow with
+coupling doubled and +27.3 ps of hold at FF with it removed. The repair
+therefore covers no net, none of the 101 tracks is used, and the router's
+cures stay off as in release 1.0. On the final top the figures are +15.0
+and +42.0 ps. Away from the tile pins, 34 endpoints in the strip miss setup
+by up to 65.2 ps with coupling doubled. That bound is not a limit, and
+those paths meet setup with the extracted coupling (+19.3 ps).
 
 Power, scan and area
 ~~~~~~~~~~~~~~~~~~~~
