@@ -27,6 +27,8 @@ name = "cvu_tile"
 lef = "build/tile/views/cvu_tile.lef"
 gds = "build/tile/views/cvu_tile_6_final.gds"
 lib = { slow = "build/tile/views/cvu_tile_slow.lib", typical = "build/tile/views/cvu_tile_typical.lib", fast = "build/tile/views/cvu_tile_fast.lib" }
+# The tile's run at the grade's clock
+report = "build/signoff/cvu_tile_1g1/report.json"
 
 [[macro]]
 name = "fakeregfile_128x64"
