@@ -329,10 +329,11 @@ tick boundary).
        a placed tile outside 52.3 to 54.3% takes the squarer or has its
        outline derived again.
      - ``make measure-cell-classes`` on release 1.0.1's routed tile (run);
-       floorplan check on the grade's placed tile at 53.3% within one point,
-       memory clock pins within 10 ps of their registers at FF after the
-       tree, floorplan check on the grade's routed tile at 54% within one
-       point (planned)
+       floorplan check on the grade's placed tile at 53.3% within one point
+       (run record 018: 52.3%), memory clock pins within 10 ps of their
+       registers at FF after the tree (run record 018: -17.5 to +12.0 ps, so
+       not met for two memories), floorplan check on the grade's routed tile
+       at 54% within one point (run record 018: 53.54%)
    * - G5
      - The plan moved the dither carry into stage 2, which misses by 43.5 ps,
        so that ``k`` of two ticks would be needed at once at a tick boundary
@@ -355,8 +356,10 @@ tick boundary).
      - A track budget: 90 tracks kept free, 101 for free tracks or shields
        beside the nets that fail with coupling doubled, worst first. The
        fallback stays within the same 101 tracks.
-     - global route overflow of the grade's top, ``make grade-coupling``
-       (planned)
+     - global route overflow of the grade's top (run record 018: 13 tracks,
+       open), ``make grade-coupling`` (run record 018: +15.0 ps of setup with
+       coupling doubled and +42.0 ps of hold without it through the tile
+       pins, so the repair covers no net and uses none of the tracks)
    * - G7
      - With ticks back to back, the cycle that resolves tick N's last carry is
        the one in which tick N+1's first term arrives. Resolved in the
@@ -399,7 +402,8 @@ tick boundary).
        budgets are frozen, +30 ps at placement. The top's share of
        ``scan_in`` is at most 640 ps.
      - sign-off of the grade's tile with the measured budgets, hold at FF on
-       the ``scan_in`` pins (planned)
+       the ``scan_in`` pins (run record 018: SIGNOFF PASS at both clocks,
+       setup +18.3 ps at 0.909 ns and hold +5.9 ps at FF)
    * - G11
      - 10 ns of ``axi_clk`` at 1.818 ns is 5.5 cycles. Rounded up to 6, the
        ``scan_en`` multicycle would be optimistic by 0.9 ns, and the plan
