@@ -376,6 +376,13 @@ reached). Its survivors 7 and 108 are mutants 6 and 106 above. Two are new:
        cycles later, long before the clear ends and a sweep can start. This
        is reasoning over the RTL, not a proof or a trace.
 
+The draws on the RTL with the folded squarers (run record 018, sign-off runs
+of the grade's second layouts) catch 29 of 30 and 20 of 20 in the tile, with
+100% of lines and branches, and 28 of 30 and 19 of 20 at the top, with
+99.8% of lines and branches. The top's survivors are 7, 31 and 108 as
+above. Mutant 32 of the earlier draw is not among this draw's mutants, so its
+verdict above still rests on reasoning alone.
+
 Mutants 14 and 16 change the rounding carry of the dithered update for
 ``k`` of 8 to 15 (14) and of 14 and 15 (16). The ``k15`` case selected both,
 but its delta clamps to 1.0 on every tick, so its snapshot shows only
