@@ -191,3 +191,13 @@ files rest on their typical-only abstract models and are estimates.
      - 0 (router); sign-off DRC passed at the tile, not reached at the top
      - tile 3,714.6, top 5,294.8
      - `017 <017-grade-first-pass.rst>`_
+   * - 018
+     - both
+     - the speed grade's second pass: folded squarers, measured tile budgets, lane regions, plain port buffers; one layout for all four configurations
+     - tile +109.3 at 1.0 GHz and +18.3 at 909 ps, top +118.3 and +27.3
+     - 0
+     - tile +5.9, top +16.6
+     - tile 0, top 13 (global route)
+     - 0 (router); sign-off DRC passed at both levels
+     - tile 3,435.8, top 5,226.4
+     - `018 <018-grade-second-pass.rst>`_
