@@ -155,6 +155,31 @@ signoff-scripts:
 	$(MAKE) --no-print-directory -k check-floorplan-tile check-floorplan-top TOP_PLACED_DEF=build/top/views/cvu_top_6_final.def \
 	  xcheck-gates chain-map-check scan-shift gate-mbist flat-timing measures
 
+# Sign-off of the speed grade from a clean checkout
+# The same layouts, the grade's two configurations (tile first, for the top's levels
+# check), and the project's own checks at the grade's period: flat timing in every
+# mode at both corners, the gate-level March run, the placement targets and the
+# coupling bound. Both runs record their figures in runs/signoff.csv.
+.PHONY: signoff-grade signoff-grade-levels signoff-grade-scripts
+signoff-grade: signoff-grade-levels signoff-grade-scripts
+
+GRADE_FLAT_RUNS = $(foreach mode,func mbist shift,$(foreach corner,slow fast,grade-flat_routed_$(mode)_$(corner)))
+
+signoff-grade-levels: grade-sdc
+	$(MAKE) --no-print-directory LEVEL=tile finish
+	$(MAKE) --no-print-directory LEVEL=tile abstract
+	$(MAKE) --no-print-directory LEVEL=top finish
+	$(MAKE) --no-print-directory LEVEL=top abstract
+	status=0; \
+	signoff run -j $(NUM_CORES) --record signoff/cvu_tile_1g1.toml || status=1; \
+	signoff run -j $(NUM_CORES) --record signoff/cvu_top_1g1.toml || status=1; \
+	exit $$status
+
+signoff-grade-scripts: grade-sdc
+	$(MAKE) --no-print-directory LEVEL=tile place
+	$(MAKE) --no-print-directory -k grade-targets-tile grade-targets-top grade-coupling $(GRADE_FLAT_RUNS) \
+	  gate-mbist GATE_MBIST_PLUSARGS=+clk_period_ps=$(GRADE_PERIOD)
+
 # Committed tile pin order, from the synthesised netlist's ports
 .PHONY: pin-order
 pin-order: build/tile/stamps/synth.done
