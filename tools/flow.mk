@@ -12,14 +12,14 @@ $(BUILD)/stamps/synth.done: FORCE | $(BUILD)/stamps
 	  "libs=$(SYNTH_LIBS)" -- \
 	  env SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(abspath $(BUILD)/synth) \
 	    SYNTH_SOURCES="$(abspath $(RTL_FILES))" SYNTH_SDC=$(abspath $(FLOW_SDC)) \
-	    SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_THREADS=$(NUM_CORES) \
+	    SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_THREADS=$(LAYOUT_THREADS) \
 	    $(SYNTH_EXE) tools/synth.tcl
 
 # Layout: OpenROAD-flow-scripts with laypnr in place of openroad
 LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/$(LEVEL)/config.mk) \
   WORK_HOME=$(abspath $(BUILD)/orfs) \
-  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(LAYOUT_THREADS) \
   SYNTH_NETLIST_FILES=$(abspath $(BUILD)/synth/$(DESIGN).v) \
   PROJECT_ROOT=$(CURDIR) LEVEL_BUILD=$(abspath $(BUILD)) \
   DONT_USE_CELLS='$(LAYOUT_DONT_USE)'
