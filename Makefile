@@ -2,6 +2,10 @@
 
 LEVEL ?= tile
 NUM_CORES ?= 4
+# Synthesis and layout run at a fixed thread count, whatever NUM_CORES gives the
+# sign-off runs and checks: their results repeat exactly only at the same count (the
+# top of run record 018, built at 12 threads, differs from the one built at 4).
+LAYOUT_THREADS := 4
 DESIGN := cvu_$(LEVEL)
 BUILD := build/$(LEVEL)
 FLOW_HOME ?= /opt/orfs/flow
