@@ -154,6 +154,193 @@ foreach name $memories {
   puts [format "Memory clock %s: on %s, %+.1f ps against %d launching registers at FF, inputs hold %+.1f ps, setup %+.1f ps" \
     $name $tap_pin $skew [llength $launch] $hold $setup]
 }
+# Each memory with the registers that launch into it, under one tap (design review M3)
+# A memory's drivers sat on other branches of the tree than its tap, so their
+# arrivals spread, the derates took the parts of the branches not shared, and 443
+# hold cells stood on the memories' inputs (run record 018). Memories that share a
+# launching register form one cluster (a lane's two memories share its write
+# registers). A cluster's registers, the collars' command registers among them,
+# get one buffer of the memory buffer's type behind a delay cell, and the
+# cluster's memory buffers hang on the same tap as the delay cell, so that the
+# memories and their registers share all of the tree but the last one or two
+# cells, and the memories are clocked before their registers by about the delay
+# cell: the memories' views ask for 50 ps of hold on every input.
+if {[info exists ::env(MEMORY_DRIVER_CLUSTERS)] && $::env(MEMORY_DRIVER_CLUSTERS)} {
+  set cluster_of [dict create]
+  set cluster_members [dict create]
+  set cluster_drivers [dict create]
+  foreach name $memories {
+    set launch [lmap start [get_fanin -to [get_pins $name/*_in*] -startpoints_only -flat] {
+      set start_name [get_full_name $start]
+      expr {[regexp {/CLK$} $start_name] ? $start_name : [continue]}
+    }]
+    # Clusters this memory joins through a shared register
+    set joined [lsort -unique [lmap pin $launch {
+      expr {[dict exists $cluster_of $pin] ? [dict get $cluster_of $pin] : [continue]}
+    }]]
+    set cluster $name
+    set members [list $name]
+    set drivers $launch
+    foreach other $joined {
+      lappend members {*}[dict get $cluster_members $other]
+      lappend drivers {*}[dict get $cluster_drivers $other]
+      dict unset cluster_members $other
+      dict unset cluster_drivers $other
+    }
+    set drivers [lsort -unique $drivers]
+    dict set cluster_members $cluster $members
+    dict set cluster_drivers $cluster $drivers
+    foreach pin $drivers { dict set cluster_of $pin $cluster }
+  }
+  dict for {cluster members} $cluster_members {
+    set drivers [dict get $cluster_drivers $cluster]
+    set first [$block findInst "[lindex $members 0]_clock_buffer"]
+    set tap_net [[$first findITerm A] getNet]
+    foreach member $members {
+      set member_input [[$block findInst "${member}_clock_buffer"] findITerm A]
+      $member_input disconnect
+      $member_input connect $tap_net
+    }
+    set old_mean [lmap corner {slow fast} {memory_clock_arrival $corner $drivers}]
+    set x 0.0
+    set y 0.0
+    set old_nets {}
+    foreach pin $drivers {
+      set iterm [$block findITerm $pin]
+      lassign [$iterm getAvgXY] found px py
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+      lappend old_nets [$iterm getNet]
+    }
+    set delay_master [[ord::get_db] findMaster $::env(MEMORY_DRIVER_DELAY_CELL)]
+    set delay_inst [odb::dbInst_create $block $delay_master "[lindex $members 0]_driver_clock_delay"]
+    set delay_net [odb::dbNet_create $block "[lindex $members 0]_driver_clock_delayed"]
+    $delay_net setSigType CLOCK
+    $delay_inst setLocation [expr {round($x / [llength $drivers])}] [expr {round($y / [llength $drivers])}]
+    $delay_inst setPlacementStatus PLACED
+    foreach iterm [$delay_inst getITerms] {
+      if {[$iterm isOutputSignal]} { $iterm connect $delay_net }
+      if {[$iterm isInputSignal]} { $iterm connect $tap_net }
+    }
+
+    # The registers in groups of at most MEMORY_DRIVER_GROUP by location, along the
+    # longer side of their spread, each group with its own buffer at its centre:
+    # one BUFx12f for all 82 to 92 of a cluster gave 73 ps of clock slew at TT
+    # against the limit of 60.
+    set located [lmap pin $drivers {
+      lassign [[$block findITerm $pin] getAvgXY] found px py
+      list $pin $px $py
+    }]
+    set xs [lmap entry $located {lindex $entry 1}]
+    set ys [lmap entry $located {lindex $entry 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set located [lsort -integer -index $axis $located]
+    set groups [expr {int(ceil(double([llength $located]) / $::env(MEMORY_DRIVER_GROUP)))}]
+    set size [expr {int(ceil(double([llength $located]) / $groups))}]
+    set group_buffers {}
+    for {set group 0} {$group < $groups} {incr group} {
+      set part [lrange $located [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      set gx [expr {round([::tcl::mathop::+ {*}[lmap entry $part {lindex $entry 1}]] / double([llength $part]))}]
+      set gy [expr {round([::tcl::mathop::+ {*}[lmap entry $part {lindex $entry 2}]] / double([llength $part]))}]
+      set group_buffer [odb::dbInst_create $block $buffer_master "[lindex $members 0]_driver_clock_buffer_$group"]
+      set group_net [odb::dbNet_create $block "[lindex $members 0]_driver_clock_$group"]
+      $group_net setSigType CLOCK
+      $group_buffer setLocation $gx $gy
+      $group_buffer setPlacementStatus PLACED
+      foreach iterm [$group_buffer getITerms] {
+        if {[$iterm isOutputSignal]} { $iterm connect $group_net }
+        if {[$iterm isInputSignal]} { $iterm connect $delay_net }
+      }
+      foreach entry $part {
+        set iterm [$block findITerm [lindex $entry 0]]
+        $iterm disconnect
+        $iterm connect $group_net
+      }
+      lappend group_buffers $group_buffer
+    }
+    # The cluster's tap: of the taps within reach of the registers, those whose
+    # arrival with the buffer's delay lies nearest the registers' former mean at FF
+    # are tried in turn, and the one that keeps their mean nearest it at both
+    # corners is kept, so that their paths to and from other registers keep their
+    # timing on average.
+    estimate_parasitics -placement
+    set first_pin ""
+    foreach tap $taps {
+      if {[lindex $tap 0] eq $tap_net} { set first_pin [lindex $tap 1] ; break }
+    }
+    set delay [expr {[memory_clock_arrival fast $drivers] - ($first_pin eq "" ? 0 : [dict get $tap_arrival $first_pin])}]
+    lassign [[$delay_inst findITerm A] getAvgXY] found bx by
+    set near {}
+    foreach tap $taps {
+      lassign $tap candidate_net candidate_pin tx ty
+      if {abs($tx - $bx) + abs($ty - $by) > $tap_reach} continue
+      lappend near [list [expr {abs([dict get $tap_arrival $candidate_pin] + $delay - [lindex $old_mean 1])}] $candidate_net]
+    }
+    set near [lsort -real -index 0 $near]
+    set best ""
+    foreach candidate [list [list 0 $tap_net] {*}[lrange $near 0 [expr {$::env(MEMORY_CLOCK_TRIES) - 1}]]] {
+      set candidate_net [lindex $candidate 1]
+      foreach inst [concat [list $delay_inst] [lmap member $members {$block findInst "${member}_clock_buffer"}]] {
+        set input [$inst findITerm A]
+        $input disconnect
+        $input connect $candidate_net
+      }
+      estimate_parasitics -placement
+      set error 0.0
+      foreach corner {slow fast} old $old_mean {
+        set error [expr {max($error, abs([memory_clock_arrival $corner $drivers] - $old))}]
+      }
+      if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $candidate_net] }
+    }
+    foreach inst [concat [list $delay_inst] [lmap member $members {$block findInst "${member}_clock_buffer"}]] {
+      set input [$inst findITerm A]
+      $input disconnect
+      $input connect [lindex $best 1]
+    }
+    estimate_parasitics -placement
+    set new_mean [lmap corner {slow fast} {memory_clock_arrival $corner $drivers}]
+
+    # Where the registers still come out more than 10 ps early at slow, a further
+    # delay cell goes ahead of their buffers, up to three in all: their port budgets
+    # count from the registers' mean clock (the x buffer's registers take the tile's
+    # data inputs).
+    set chain 1
+    while {[lindex $new_mean 0] < [lindex $old_mean 0] - 10 && $chain < 3} {
+      incr chain
+      set more [odb::dbInst_create $block $delay_master "[lindex $members 0]_driver_clock_delay_$chain"]
+      set more_net [odb::dbNet_create $block "[lindex $members 0]_driver_clock_delayed_$chain"]
+      $more_net setSigType CLOCK
+      $more setLocation [expr {round($x / [llength $drivers])}] [expr {round($y / [llength $drivers])}]
+      $more setPlacementStatus PLACED
+      set chain_net [[[lindex $group_buffers 0] findITerm A] getNet]
+      foreach group_buffer $group_buffers {
+        set buffer_input [$group_buffer findITerm A]
+        $buffer_input disconnect
+        $buffer_input connect $more_net
+      }
+      foreach iterm [$more getITerms] {
+        if {[$iterm isOutputSignal]} { $iterm connect $more_net }
+        if {[$iterm isInputSignal]} { $iterm connect $chain_net }
+      }
+      estimate_parasitics -placement
+      set new_mean [lmap corner {slow fast} {memory_clock_arrival $corner $drivers}]
+    }
+    puts [format "Memory cluster tap %s, %d delay cells: registers' mean %.1f ps at slow and %.1f at FF, formerly %.1f and %.1f" \
+      [[lindex $best 1] getName] $chain {*}$new_mean {*}$old_mean]
+
+    # Tree buffers left without loads go
+    foreach net [lsort -unique $old_nets] {
+      if {[llength [$net getITerms]] != 1} continue
+      set leaf [[lindex [$net getITerms] 0] getInst]
+      if {![string match BUF* [[$leaf getMaster] getName]]} continue
+      odb::dbInst_destroy $leaf
+      odb::dbNet_destroy $net
+    }
+    puts "Memory cluster [join $members {, }]: [llength $drivers] launching registers under [llength $group_buffers] buffers"
+  }
+}
+
 global_connect
 estimate_parasitics -placement
 puts "Gave [llength $memories] memories a clock buffer each on the register tree"

@@ -81,6 +81,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export MEMORY_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
 export MEMORY_CLOCK_TAP_REACH = 40
 export MEMORY_CLOCK_TRIES = 8
+# Each memory then goes under one tap with the registers that launch into it: they
+# get buffers of their own (one for every 24 of them, by location) behind a BUFx4,
+# and the memory's buffer hangs beside the BUFx4, so that the memory is clocked about 25 ps before them at FF (design review
+# M3). The tap is the one, within reach, that keeps the registers' mean arrival
+# nearest its former value at both corners.
+export MEMORY_DRIVER_CLUSTERS = 1
+export MEMORY_DRIVER_DELAY_CELL = BUFx4_ASAP7_75t_R
+export MEMORY_DRIVER_GROUP = 24
 
 # Timing repair
 # Hold repair keeps 30 ps of setup slack in hand (Specification, Repair settings).
