@@ -570,11 +570,19 @@ spread from there east and west to the eight tile clock pins and the strip's
 registers. ``axi_clk`` enters beside it and drives only the middle of the
 strip. Its tree is balanced with the core tree at the crossing registers.
 
-In each tile the memories' clock pins hang on the register tree, next to the
-channel registers that drive them, instead of on a tree of their own. A
-memory clocked later than its registers would lose hold margin on all of its
-144 inputs. The top balances its strip registers against each tile's
-insertion delay from the tile's timing view.
+In each tile the memories' clock pins hang on the register tree instead of on
+a tree of their own. A memory clocked later than its registers would lose hold
+margin on all of its 144 inputs, and the memories' views ask for 50 ps of hold
+on every input. At the speed grade each memory goes under one tap with the
+registers that launch into it (the lane's write and read registers and its
+collar's command registers; a lane's two memories share them and form one
+cluster): the registers get a buffer of their own behind a BUFx4 delay cell,
+and the memories' BUFx12f buffers hang on the same tap as the delay cell. The
+memories are then clocked 25 to 36 ps before their registers at FF and 40 to
+54 ps at slow, and share all of the tree with them but the last one or two
+cells (run record 019). The tap is the one within reach that keeps the
+registers' mean arrival nearest its former value. The top balances its strip
+registers against each tile's insertion delay from the tile's timing view.
 
 Clock gates, synchronisers and memories are instantiated behind our own
 wrappers.
@@ -1524,6 +1532,12 @@ keep less than +20 ps, and at slow the least is +78.8 ps. Setup into the
 memory inputs has at least +135 ps at 909 ps, so the 40 to 50 ps that the
 memories move earlier costs no path, and the read paths out of them gain as
 much.
+
+As built in run record 019, each memory shares one tap with its launching
+registers and is clocked 25 to 36 ps before them at FF (Clock tree, above), not
+level: with the views' 50 ps of hold on every input, a level memory still
+took 163 to 172 hold cells on its inputs in trial layouts, and clocked ahead
+it takes none.
 
 .. list-table::
    :header-rows: 1
