@@ -518,11 +518,12 @@ and without ``-scene`` it stops with an error.
      - run 017: tap chosen by worst hold slack at either corner with the
        derates counted, reported for each memory after the tree. Run 019:
        each memory's launching registers, collar command registers and
-       ``bc_data_q`` among them, under one buffer behind a BUFx4 on the
+       ``bc_data_q`` among them, under BUFx12f buffers behind a BUFx4 on the
        memory buffer's tap (five clusters a tile, the lanes' two memories
-       together), memories 25 to 36 ps before their registers at FF, no
-       hold cell on any memory input in the routed tile, 1,059 hold cells
-       in all against 1,167
+       together), memories 26 to 37 ps before their registers at FF; one
+       hold cell left on a memory input in the routed tile, on a net that
+       also reaches a register (pending), 838 hold cells in all against
+       1,167
    * - M4
      - The plan says the memories move 40 to 50 ps earlier. That figure is
        the skew at slow after the derates, which stay. The clock itself

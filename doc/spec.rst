@@ -576,10 +576,10 @@ margin on all of its 144 inputs, and the memories' views ask for 50 ps of hold
 on every input. At the speed grade each memory goes under one tap with the
 registers that launch into it (the lane's write and read registers and its
 collar's command registers; a lane's two memories share them and form one
-cluster): the registers get a buffer of their own behind a BUFx4 delay cell,
-and the memories' BUFx12f buffers hang on the same tap as the delay cell. The
-memories are then clocked 25 to 36 ps before their registers at FF and 40 to
-54 ps at slow, and share all of the tree with them but the last one or two
+cluster): the registers get BUFx12f buffers of their own, one for every 24 of
+them by location, behind a BUFx4 delay cell, and the memories' BUFx12f buffers
+hang on the same tap as the delay cell. The memories are then clocked 26 to
+37 ps before their registers at FF and 51 to 66 ps at slow, and share all of the tree with them but the last one or two
 cells (run record 019). The tap is the one within reach that keeps the
 registers' mean arrival nearest its former value. The top balances its strip
 registers against each tile's insertion delay from the tile's timing view.
@@ -1534,10 +1534,11 @@ memories move earlier costs no path, and the read paths out of them gain as
 much.
 
 As built in run record 019, each memory shares one tap with its launching
-registers and is clocked 25 to 36 ps before them at FF (Clock tree, above), not
+registers and is clocked 26 to 37 ps before them at FF (Clock tree, above), not
 level: with the views' 50 ps of hold on every input, a level memory still
-took 163 to 172 hold cells on its inputs in trial layouts, and clocked ahead
-it takes none.
+took 163 to 172 hold cells on its inputs in trial layouts. Clocked ahead, the
+routed tile has one hold cell left on a memory input, on a net that also
+reaches a register, against 443 in run record 018.
 
 .. list-table::
    :header-rows: 1
