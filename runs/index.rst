@@ -201,3 +201,13 @@ files rest on their typical-only abstract models and are estimates.
      - 0 (router); sign-off DRC passed at both levels
      - tile 3,435.8, top 5,226.4
      - `018 <018-grade-second-pass.rst>`_
+   * - 019
+     - both
+     - the memories under one tap with their launching registers (review M3), layouts at a fixed 4 threads; FIFO bands and an east branch without the FIFO tried and not kept
+     - tile +100.5 at 1.0 GHz and +9.5 at 909 ps, top +136.2 and +45.2; flat at 909 ps -18.4 (ingress)
+     - 0 at sign-off; 34 in flat timing at 909 ps
+     - tile +9.4, top +12.4
+     - tile 0, top 35 (global route)
+     - 0 (router); sign-off DRC passed at both levels
+     - tile 3,421.1, top 5,228.5
+     - `019 <019-grade-memory-clusters.rst>`_
