@@ -131,18 +131,23 @@ set worst_ends {}
 foreach check {setup hold} side {max min} {
   set worst [sta::worst_slack -$side]
   set total [sta::total_negative_slack -$side]
+
+  # Worst path of the check, failing or not, in full
+  # It comes first: a later path search or report frees the path ends of an earlier
+  # one, and sta stopped with a segmentation fault on the failing ends' list when
+  # this search and report came after it (run record 019).
+  set worst_path [lindex [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 0]
+  set worst_line ""
+  if {$worst_path ne ""} {
+    set worst_line [format "grade %s %s worst path: %s -> %s" $tag $check \
+      [get_full_name [get_property $worst_path startpoint]] [get_full_name [get_property $worst_path endpoint]]]
+    report_checks -path_delay $side -group_path_count 1 -digits 1 > $out.$check.worst.rpt
+  }
   set ends [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 \
     -slack_max -0.0001 -sort_by_slack]
   puts $summary [format "grade %s %s: worst %s ps, TNS %s ps, %d failing endpoints" $tag $check \
     [ps $worst] [ps $total] [llength $ends]]
-
-  # Worst path of the check, failing or not, in full
-  set worst_path [lindex [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 0]
-  if {$worst_path ne ""} {
-    puts $summary [format "grade %s %s worst path: %s -> %s" $tag $check \
-      [get_full_name [get_property $worst_path startpoint]] [get_full_name [get_property $worst_path endpoint]]]
-    report_checks -path_delay $side -group_path_count 1 -digits 1 > $out.$check.worst.rpt
-  }
+  if {$worst_line ne ""} { puts $summary $worst_line }
   set counts {}
   foreach end $ends {
     set start [get_full_name [get_property $end startpoint]]
