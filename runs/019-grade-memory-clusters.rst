@@ -180,28 +180,40 @@ Timing
 
    * - Clock
      - Setup at slow (ps)
+     - Hold at slow (ps)
      - Hold at FF (ps)
    * - 1.0 GHz, func and mbist (``make flat-timing``)
      - +72.6 (``in_data[109]`` to ``u_ingress.beat_data[109]``)
+     - not reported
      - +9.5
-   * - 0.909 ns, func and mbist (flat script with the grade's constraints)
+   * - 0.909 ns, func and mbist
      - -18.4, 34 endpoints, TNS -426.0
+     - +30.6
      - +9.5
    * - 0.909 ns, shift
      - +6,064.9 (``scan_en`` into tile 7)
+     - +30.6
      - +9.5
 
-Flat timing at 909 ps misses on the ingress. The worst path carries four HB
-hold cells (204 ps at slow), and its register is clocked 149 ps before the
-reference register of the input delays. In flat timing that reference is the
-register nearest the mean of all registers, the tiles' included; sign-off,
-which times the tiles by their views, takes the top's own registers and
-reads +58.8 ps on the same path. The hold at FF comes from scan paths inside
-tile 0 (``u_product.carry_row[3]`` to ``sum_row[29]``). Hold at slow at
-0.909 ns is not reported this time: ``make grade-flat_routed_func_slow`` and
-``_mbist_slow`` stopped in sta with a segmentation fault while listing the
-failing endpoints, and the flat timing script, which stood in for them,
-reports setup at slow and hold at FF. Both are in ``signoff/pending``.
+Flat timing at 909 ps misses on the ingress: all 34 failing endpoints are
+``in_data`` bits into ``u_ingress.beat_data``, a class that
+``checks/grade_paths/classes.tcl`` does not name yet. The worst path carries
+four HB hold cells (204 ps at slow), and its register is clocked 149 ps
+before the reference register of the input delays. In flat timing that
+reference is the register nearest the mean of all registers, the tiles'
+included; sign-off, which times the tiles by their views, takes the top's
+own registers and reads +58.8 ps on the same path. The worst hold paths are
+scan paths inside tile 0 (``u_product.carry_row[3]`` to ``sum_row[29]`` at
+FF, ``trace_carry`` to ``trace_lower[17]`` at slow). The miss is in
+``signoff/pending``.
+
+The grade's flat sessions at slow (``make grade-flat_routed_MODE_slow``)
+first stopped in sta with a segmentation fault once a session had failing
+endpoints: the script searched for the worst path and reported it after it
+had listed the failing path ends, and that later search freed them. The
+worst path now comes first (``checks/grade_paths/grade_sta.tcl``), and the
+figures above at 0.909 ns are those sessions'. The flat timing script run
+with the grade's constraints gave the same setup and FF hold figures.
 
 The flow's own figures at 0.909 ns were +8.3 ps of setup in the tile and
 +18.0 ps at the top.
@@ -287,5 +299,4 @@ Open
 
 ``signoff/pending`` lists what is open: the east branch, the top's
 global-route overflow, the port budgets' minimums, the one hold cell on a
-memory input, flat timing at 909 ps on the ingress, and the crashing grade
-sessions.
+memory input, and flat timing at 909 ps on the ingress.
