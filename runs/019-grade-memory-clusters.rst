@@ -257,6 +257,7 @@ first.
    SIGNOFF PASS cvu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    SIGNOFF FAIL cvu_top_1g1 (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
            fail power_mw: 718.42, recorded as 654.29 (within 13.1)
+   SIGNOFF PASS cvu_top_1g1: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record   (again, with --record)
 
 .. list-table::
    :header-rows: 1

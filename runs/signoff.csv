@@ -48,16 +48,16 @@ cvu_top,wire_length_um,650852
 cvu_top_1g1,bench_mbist_cycles,5776
 cvu_top_1g1,bench_snapshot_cycles,4096
 cvu_top_1g1,bench_tick_cycles,512
-cvu_top_1g1,cell_area_um2,5226.45
+cvu_top_1g1,cell_area_um2,5228.53
 cvu_top_1g1,core_area_um2,126150
 cvu_top_1g1,die_area_um2,127895
 cvu_top_1g1,excepted_endpoints,12
 cvu_top_1g1,exceptions,20
-cvu_top_1g1,hold_slack_ns,0.016611
+cvu_top_1g1,hold_slack_ns,0.012416
 cvu_top_1g1,max_delays_ns,12.727
 cvu_top_1g1,period_ns,0.909
-cvu_top_1g1,power_mw,654.293
-cvu_top_1g1,setup_slack_ns,0.027341
-cvu_top_1g1,synth_cells,26464
+cvu_top_1g1,power_mw,718.42
+cvu_top_1g1,setup_slack_ns,0.045156
+cvu_top_1g1,synth_cells,26352
 cvu_top_1g1,timed_endpoints,51449
-cvu_top_1g1,wire_length_um,650852
+cvu_top_1g1,wire_length_um,639250
