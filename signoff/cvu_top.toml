@@ -26,6 +26,9 @@ name = "cvu_tile"
 lef = "build/tile/views/cvu_tile.lef"
 gds = "build/tile/views/cvu_tile_6_final.gds"
 lib = { slow = "build/tile/views/cvu_tile_slow.lib", typical = "build/tile/views/cvu_tile_typical.lib", fast = "build/tile/views/cvu_tile_fast.lib" }
+# The tile's run at 1.0 GHz. Without a named report the top took whichever tile run
+# lay under build/signoff, and counted the tiles at 0.909 ns in run record 019.
+report = "build/signoff/cvu_tile/report.json"
 
 [[macro]]
 name = "fakeregfile_128x64"
