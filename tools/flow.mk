@@ -16,7 +16,16 @@ $(BUILD)/stamps/synth.done: FORCE | $(BUILD)/stamps
 	    $(SYNTH_EXE) tools/synth.tcl
 
 # Layout: OpenROAD-flow-scripts with laypnr in place of openroad
+# The layout tool's hold repair also pads ends that already meet the hold margin. In the
+# route ECO of the top that took 252 buffers where 3 ends missed it, two on each
+# ingress data bit (66 ps at slow), and flat timing at 909 ps then missed setup on
+# those paths (run record 019). ECO_HOLD_REPAIR_ARGS limits the route ECO's hold
+# repair to the ends that miss its margin. After the tree the padding stays, since
+# routing takes up to 20 ps of hold from the placement estimate: without it the
+# tile's route ECO needed 367 hold buffers against none.
+ECO_HOLD_REPAIR_ARGS = -hold_missed_only
 LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  ECO_HOLD_REPAIR_ARGS='$(ECO_HOLD_REPAIR_ARGS)' \
   DESIGN_CONFIG=$(abspath flow/$(LEVEL)/config.mk) \
   WORK_HOME=$(abspath $(BUILD)/orfs) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(LAYOUT_THREADS) \
