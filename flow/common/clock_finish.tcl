@@ -368,6 +368,36 @@ estimate_parasitics -placement
 # than any single path, so hold repair never spends setup slack below the margin.
 repair_timing_helper -setup
 source [file join [file dirname [info script]] hold_free.tcl]
+
+# Memory input cones kept from hold repair
+# A net that fed a memory input and a register's logic took that register's hold
+# buffer ahead of the fork, so the memory's input was delayed too (run record 019).
+# Where such a branch is short of hold, it goes behind a buffer of its own, and the
+# nets into the memories stay untouched by hold repair here, at global routing
+# and in the route ECO.
+set memory_nets [::memory_input_nets]
+set memory_branches 0
+foreach name $memory_nets {
+  set net [get_nets $name]
+  set branch {}
+  set short 0
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    if {[dict exists $::memory_cone_pins [get_full_name $load]]} continue
+    lappend branch $load
+    set slack [get_property $load slack_min]
+    if {$slack ne "" && $slack < $::env(HOLD_SLACK_MARGIN)} { set short 1 }
+  }
+  if {!$short} continue
+  insert_buffer -buffer_cell $::env(MEMORY_BRANCH_BUFFER) -load_pins $branch \
+    -buffer_name memory_branch -net_name memory_branch
+  incr memory_branches
+}
+foreach name $memory_nets { set_dont_touch [get_nets $name] }
+if {[llength $memory_nets]} {
+  estimate_parasitics -placement
+  puts "Memory inputs: [llength $memory_nets] nets kept from hold repair, $memory_branches register branches buffered"
+}
+
 hold_free_begin
 hold_cells_allow
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN) \

@@ -124,3 +124,32 @@ proc ::hold_cells_bar {} {
   foreach name $::hold_port_buffers { unset_dont_touch [get_cells $name] }
   set ::hold_port_buffers {}
 }
+
+# Nets in the fan-in of the memories' inputs
+# MEMORY_BRANCH_BUFFER names the levels whose hardened macros are memories. The
+# clock pins and the tree's nets are left out. ::memory_cone_pins keeps the cone's
+# pins, so that a net's loads outside the cone can be told apart.
+proc ::memory_input_nets {} {
+  set ::memory_cone_pins [dict create]
+  if {![info exists ::env(MEMORY_BRANCH_BUFFER)]} { return {} }
+  set inputs {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+      lappend inputs "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {![llength $inputs]} { return {} }
+  set nets {}
+  foreach pin [get_fanin -to [get_pins $inputs] -flat] {
+    dict set ::memory_cone_pins [get_full_name $pin] 1
+    if {[get_property $pin direction] ne "output"} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set db_net [[ord::get_db_block] findNet [get_full_name $net]]
+    if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} continue
+    lappend nets [get_full_name $net]
+  }
+  lsort -unique $nets
+}

@@ -21,15 +21,22 @@ foreach inst [$block getInsts] {
 }
 
 # Slew and capacitance, setup, then hold
+# The nets into the memories, kept from the repairs since the tree, are free for
+# the design and setup repair, and kept from the hold repair once more.
+source [file join [file dirname [info script]] hold_free.tcl]
+set memory_nets [::memory_input_nets]
+foreach name $memory_nets { unset_dont_touch [get_nets $name] }
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
-source [file join [file dirname [info script]] hold_free.tcl]
+foreach name $memory_nets { set_dont_touch [get_nets $name] }
 hold_free_begin
 hold_cells_allow
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN) \
+  {*}$::env(ECO_HOLD_REPAIR_ARGS)
 hold_cells_bar
 hold_free_end {}
+foreach name $memory_nets { unset_dont_touch [get_nets $name] }
 detailed_placement
 
 # Nets of new, resized or moved cells lose their old wires, so the router takes them again

@@ -89,6 +89,9 @@ export MEMORY_CLOCK_TRIES = 8
 export MEMORY_DRIVER_CLUSTERS = 1
 export MEMORY_DRIVER_DELAY_CELL = BUFx4_ASAP7_75t_R
 export MEMORY_DRIVER_GROUP = 24
+# A register branch that shares a net with a memory input gets this buffer before
+# hold repair, so that its hold cells stay off the memory's input.
+export MEMORY_BRANCH_BUFFER = BUFx2_ASAP7_75t_R
 
 # Timing repair
 # Hold repair keeps 30 ps of setup slack in hand (Specification, Repair settings).

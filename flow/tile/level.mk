@@ -35,7 +35,7 @@ FLOORPLAN_INPUTS = $(LEVEL_CONFIG) flow/tile/floorplan.tcl flow/tile/macros.tcl 
   flow/tile/pdn.tcl flow/tile/pin_order.txt flow/common/scan_swap.tcl
 PLACE_INPUTS = $(LEVEL_CONFIG) flow/common/scan_stitch.tcl flow/tile/regions.tcl
 CTS_INPUTS = $(LEVEL_CONFIG) flow/common/clock_prepare.tcl flow/common/clock_finish.tcl flow/common/hold_free.tcl
-ROUTE_INPUTS = $(LEVEL_CONFIG) flow/common/route_eco.tcl flow/common/hold_free.tcl
+ROUTE_INPUTS = $(LEVEL_CONFIG) flow/common/route_eco.tcl flow/common/hold_free.tcl ECO_HOLD_REPAIR_ARGS=$(ECO_HOLD_REPAIR_ARGS)
 FINISH_INPUTS = $(LEVEL_CONFIG)
 
 PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \

@@ -48,7 +48,8 @@ FLOORPLAN_INPUTS = $(LEVEL_CONFIG) $(TILE_LEF) flow/common/scan_swap.tcl flow/to
 PLACE_INPUTS = $(LEVEL_CONFIG) flow/top/fences.tcl flow/top/scan_stitch.tcl flow/top/mode_pin_buffers.tcl
 CTS_INPUTS = $(LEVEL_CONFIG) flow/top/clock_prepare.tcl flow/top/clock_finish.tcl \
   flow/common/clock_finish.tcl flow/common/hold_free.tcl
-ROUTE_INPUTS = $(LEVEL_CONFIG) tools/top_global_route.tcl flow/common/route_eco.tcl flow/common/hold_free.tcl
+ROUTE_INPUTS = $(LEVEL_CONFIG) tools/top_global_route.tcl flow/common/route_eco.tcl flow/common/hold_free.tcl \
+  ECO_HOLD_REPAIR_ARGS=$(ECO_HOLD_REPAIR_ARGS)
 FINISH_INPUTS = $(LEVEL_CONFIG) $(TILE_GDS) flow/top/final_report.tcl
 
 # The top's picture shows its wires, which cross the tiles only in the bands and on M7
