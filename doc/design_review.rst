@@ -494,8 +494,10 @@ and without ``-scene`` it stops with an error.
        together with ``func``. The collars' command registers are placed on
        the leaves that clock their memory's lane registers, or their inputs
        keep hold cells within the reserve.
-     - post-tree hold at FF in ``mbist``; sign-off of ``cvu_tile_1g1`` in
-       ``mbist`` at FF (planned)
+     - run 019: sign-off of ``cvu_tile_1g1`` reads every memory input's
+       hold at FF in ``mbist`` at +23.3 ps or more (worst ``u_cmem2``'s
+       ``waddr_in[5]`` from its collar's ``command_address[5]``), and
+       +21.0 ps in ``func``
    * - M3
      - Some memories' drivers sit on other branches of the tree, so no single
        tap shares much of the tree with all of them. All of the x buffer's
@@ -535,5 +537,7 @@ and without ``-scene`` it stops with an error.
      - low
      - The plan states 71 to 80 ps and the +63.5 ps floor, and the hold
        repair keeps its 30 ps setup margin on memory inputs.
-     - post-tree and routed setup at slow into the memory inputs, both
-       modes (planned)
+     - run 019: sign-off of ``cvu_tile_1g1`` at 0.909 ns reads the worst
+       setup into a memory input at SS at +253.6 ps in ``func``
+       (``u_cmem1``'s ``wmask_in[0]``) and +209.5 ps in ``mbist`` (from
+       its collar's ``command_mask_code[0]``)

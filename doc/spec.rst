@@ -1176,28 +1176,51 @@ launch and capture share only the first two buffers of the tree (about
 registers (509 ps) also launch into the reduction at 444 ps, and the FIFO
 (520 ps) into the output registers at 441 ps.
 
-The egress, scalers, reduction and divide get a branch of their own: one clock
-buffer in the middle of the east end, placed before the tree is built, drives
-all their registers, and the tree builder builds a local tree below it. The
-buffer hangs on the trunk so that the branch's registers are clocked at the
-column registers' mean arrival, except the egress output stage, which keeps
-its earlier branch (see above). The tree builder uses no HB cell as a clock
-buffer (release 1.0 has an HB3xp67 of 77.5 ps as a branch delay). After the
-tree, paths within the east branch must share at least 80% of their insertion
-delay, its registers must lie within 20 ps of each other, and its launch at the
-column registers' mean.
+The tree that is built is the tree builder's own below the trunk, with the
+tiles' delay chains and the AXI chain described above. The plan asked for a
+branch of its own for the egress, scalers, reduction and divide: one clock
+buffer driving all their registers, clocked at the column registers' mean,
+with at least 80% of their insertion delay shared. It was built three times
+and not kept. Each attempt put the registers within 20 ps of each other and
+their mean within 5 ps of the column registers', but none reached the shared
+delay, and each cost hold cells and routing.
 
-The branch was built in run record 018 and not kept. The hook put one
-BUFx16f amid the 4,616 registers of the egress (without its output stage),
-the reduction and the divide, and hung it on the trunk where the branch's
-mean arrival met the column registers'. The registers then lay within
-15.9 ps of each other at slow and 18.7 ps at FF, within 3.2 ps of the
-column registers' mean, but they shared only 43% of their insertion delay:
-the egress FIFO runs along the 22 um east margin, and the local tree below
-the buffer took about 250 ps at slow to cover it. Hold repair after the
-tree took 1,771 cells instead of 905, and global routing ended with 60
-tracks of overflow instead of 13. The branch needs the FIFO's entries at
-the strip's east end, or must leave the FIFO out, and is open.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Attempt
+     - Shared at slow
+     - Hold cells after the tree
+     - Global-route overflow
+   * - Run record 018: egress (without its output stage), reduction and
+       divide, 4,616 registers
+     - 43%
+     - 1,771 (905 without)
+     - 60 tracks (13 without)
+   * - Run record 019: scalers, reduction and divide, 2,089 registers at
+       x 240 to 590 um
+     - 53%
+     - 1,601 (901 without)
+     - 69 tracks (35 without)
+   * - Run record 020: the same 1,998 registers fenced into the strip's east
+       end (x 329.5 to 568.0 um), fence released after global placement
+     - 62%
+     - 1,256 (1,026 without)
+     - 200 tracks (11 without)
+
+The depth of the local tree limits it. At slow each stage of the tree takes
+45 to 50 ps and the registers sit at about 490 ps, so 80% leaves about 98 ps
+below the branch buffer, which is the buffer and one stage of leaves. Two
+thousand registers need at least 32 leaf buffers, which one buffer cannot
+drive: 70 leaves on one BUFx24 gave 206 ps of slew and still 63%. The buffer,
+a middle stage and the leaves take 158 to 187 ps, which caps the share at
+about 68%. Fencing the registers densely enough to shorten that tree packs
+2,000 um2 of cells into rows that hold 1,866 um2 beside column 3, so the fence
+reaches over column 2 and the strip's tracks overflow. The stock tree already
+shares 88% of the insertion delay on the median path within that logic (47%
+on the worst), and the paths that the branch was to protect are timed and
+met with it (`Top: scalers, reduction and divide`_).
 
 Repair settings
 ~~~~~~~~~~~~~~~
@@ -1225,6 +1248,31 @@ During hold repair the port buffers and the cone of ``out_ready`` are kept
 from it, and a plain buffer goes behind the ``out_ready`` port buffer while
 its hold at FF is below 5 ps (one buffer on run record 018's top, which then
 reads +16.6 ps of hold at FF at sign-off).
+
+The route ECO repairs hold only at the ends that miss its margin. The layout
+tool's hold repair by default also pads ends that already meet the margin, and
+in run record 019's route ECO it added 252 buffers where three ends missed,
+two HB1xp67 (66 ps at slow) on each ingress data bit. Flat timing at 909 ps then
+missed setup on those paths by 18.4 ps. Hold repair after the tree keeps its
+padding, since routing takes up to 20 ps of hold from the placement estimate
+(with the padding off there as well, the tile's global-route repair needed 333
+hold cells and its route ECO 367 more).
+
+The ingress data paths still need hold cells after the tree. Their minimum
+input delay of 0 counts from the reference register, whose early arrival
+launches them, while the ingress register captures at its late arrival, and
+OpenSTA gives back no common path between the two. At FF the window is about
+40 ps (the derates on a 270 ps tree, with the registers a few ps apart), so
+with the 8 ps uncertainty, the register's hold time and the repair's 20 ps
+margin each data bit takes an HB3xp67 and an HB2xp67 (about 135 ps at slow).
+
+In the tile, the nets into the memories are kept from hold repair after the
+tree, at global routing and in the route ECO. A net there that also reaches a
+register's logic, such as ``bc_data_q`` into ``u_xmem`` and ``row_returns``,
+otherwise took that register's hold buffer ahead of the fork, which delayed
+the memory input as well. Where such a register branch is short of hold after
+the tree, it first gets a BUFx2 of its own, so that its hold buffers go behind
+it.
 
 SLVT stays at most 32% of the cells. Release 1.0 has 6.6% in the tile and 7.2%
 at the top, and we plan for at most 20%.
