@@ -376,24 +376,9 @@ source [file join [file dirname [info script]] hold_free.tcl]
 # nets into the memories stay untouched by hold repair here, at global routing
 # and in the route ECO.
 set memory_nets [::memory_input_nets]
-set memory_branches 0
-foreach name $memory_nets {
-  set net [get_nets $name]
-  set branch {}
-  set short 0
-  foreach load [get_pins -of_objects $net -filter "direction == input"] {
-    if {[dict exists $::memory_cone_pins [get_full_name $load]]} continue
-    lappend branch $load
-    set slack [get_property $load slack_min]
-    if {$slack ne "" && $slack < $::env(HOLD_SLACK_MARGIN)} { set short 1 }
-  }
-  if {!$short} continue
-  insert_buffer -buffer_cell $::env(MEMORY_BRANCH_BUFFER) -load_pins $branch \
-    -buffer_name memory_branch -net_name memory_branch
-  incr memory_branches
-}
-foreach name $memory_nets { set_dont_touch [get_nets $name] }
 if {[llength $memory_nets]} {
+  set memory_branches [::memory_branch_buffers $memory_nets $::env(MEMORY_BRANCH_MARGIN)]
+  foreach name $memory_nets { set_dont_touch [get_nets $name] }
   estimate_parasitics -placement
   puts "Memory inputs: [llength $memory_nets] nets kept from hold repair, $memory_branches register branches buffered"
 }

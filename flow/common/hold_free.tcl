@@ -153,3 +153,26 @@ proc ::memory_input_nets {} {
   }
   lsort -unique $nets
 }
+
+# Register branches of the memory input nets that are short of hold
+# Each gets a buffer of its own, so that hold repair can delay it while the
+# memory input stays as it is.
+proc ::memory_branch_buffers {nets margin} {
+  set count 0
+  foreach name $nets {
+    set net [get_nets $name]
+    set branch {}
+    set short 0
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      if {[dict exists $::memory_cone_pins [get_full_name $load]]} continue
+      lappend branch $load
+      set slack [get_property $load slack_min]
+      if {$slack ne "" && $slack < $margin} { set short 1 }
+    }
+    if {!$short} continue
+    insert_buffer -buffer_cell $::env(MEMORY_BRANCH_BUFFER) -load_pins $branch \
+      -buffer_name memory_branch -net_name memory_branch
+    incr count
+  }
+  return $count
+}

@@ -22,13 +22,18 @@ foreach inst [$block getInsts] {
 
 # Slew and capacitance, setup, then hold
 # The nets into the memories, kept from the repairs since the tree, are free for
-# the design and setup repair, and kept from the hold repair once more.
+# the design and setup repair, and kept from the hold repair once more, after
+# their register branches short of hold have a buffer of their own.
 source [file join [file dirname [info script]] hold_free.tcl]
 set memory_nets [::memory_input_nets]
 foreach name $memory_nets { unset_dont_touch [get_nets $name] }
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
+if {[llength $memory_nets]} {
+  set memory_branches [::memory_branch_buffers $memory_nets $::env(MEMORY_BRANCH_MARGIN)]
+  puts "Memory inputs: $memory_branches register branches buffered"
+}
 foreach name $memory_nets { set_dont_touch [get_nets $name] }
 hold_free_begin
 hold_cells_allow

@@ -90,8 +90,10 @@ export MEMORY_DRIVER_CLUSTERS = 1
 export MEMORY_DRIVER_DELAY_CELL = BUFx4_ASAP7_75t_R
 export MEMORY_DRIVER_GROUP = 24
 # A register branch that shares a net with a memory input gets this buffer before
-# hold repair, so that its hold cells stay off the memory's input.
+# hold repair, after the tree and in the route ECO, where its hold is below the
+# margin, so that its hold cells stay off the memory's input.
 export MEMORY_BRANCH_BUFFER = BUFx2_ASAP7_75t_R
+export MEMORY_BRANCH_MARGIN = 10
 
 # Timing repair
 # Hold repair keeps 30 ps of setup slack in hand (Specification, Repair settings).
