@@ -1066,8 +1066,11 @@ stays on its early branch of the tree (about 440 ps), because the outputs keep
 only +48.3 ps (``out_last``) at 0.909 ns and would lose what a later clock
 gives the input. Without the hold cells the hold of these four endpoints at FF
 drops from +56.4 ps by their delay at FF, about 45 ps by estimate. It must
-stay at least +5 ps, or the input gets a plain buffer of the missing delay ahead of the
-gates instead of a hold cell.
+stay at least +3 ps, or the input gets a plain buffer ahead of the gates
+instead of a hold cell. Each BUFx2 gives about 9 ps of hold at FF and takes
+about 28 ps of setup at slow, so the input has room for one: with a threshold
+of 5 ps a second one went in, and flat timing at 909 ps missed setup on
+``read_select`` by 13.1 ps.
 
 In release 1.0 the read pointer is decoded into an 18-way head select of 129
 bits (-58.2 ps), and the FIFO count reaches the credits through a compare
@@ -1081,9 +1084,8 @@ the pointer to entry 0, ``fifo_nonempty`` to 0, the credit count to 19 and
 every beat would leave as zeros, and with no credit the first read would never
 be issued.
 
-The FIFO and its pointer are clocked on the east branch at the column
-registers' mean arrival (509 ps), and the output stage on its early branch
-(about 440 ps). The head select and ``pop`` into the output registers and
+The FIFO and its pointer are clocked near the column registers' mean arrival
+(509 ps), and the output stage on its early branch (about 440 ps). The head select and ``pop`` into the output registers and
 their occupancy flops therefore lose about 69 ps to the later launch, and
 about 34 ps more to the derates after the tree, because the two branches
 share little of it. In the other direction, from the occupancy flops to the
@@ -1323,6 +1325,21 @@ minimums of -20 ps on the data ports and ``scan_in``, -30 ps on
 thus keep 209 and 259 ps in the tile rather than 117 and 154 ps. The tile
 was laid out again with these budgets once, and the top laid out on it
 meets them at both corners in every mode (``make measure-port-budget``).
+
+The top's hold repair follows the tile's minimums, not the tile's own hold.
+The tile's views ask at each input only for the hold of the tile's own
+paths, 42 ps or more below the budget, so after the memory clock change
+(run record 019) the top let data reach 11 inputs at slow up to 11.0 ps
+before their minimum. The top's layout stages therefore read budget views of
+the tile, which the build writes for each corner from the tile's views and
+its routed netlist and parasitics. In them, each input's hold against
+``clk`` is raised to the tile's mean register clock arrival plus the input's
+minimum budget, and the rest is unchanged. The mean is measured on the routed
+tile as the port-budget check measures it (227.8 ps at slow and 126.7 ps at
+FF, which lie 89.9 and 51.8 ps above the view's ``min_clock_tree_path``).
+The budget bounds a delay and carries no clock uncertainty, so the views give
+the top's 8 ps of hold uncertainty back. Sign-off, the top's own views and
+the checks read the tile's views as written.
 
 Crosstalk on the nets over the tiles
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
