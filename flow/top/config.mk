@@ -15,12 +15,25 @@ export ADDITIONAL_GDS = $(TILE_GDS)
 export ADDITIONAL_LIBS = $(TILE_LIB_SLOW)
 
 # Libraries
-# Repair sees both corners. The tile's own views stand beside the kit's.
+# Repair sees both corners. The tile's views stand beside the kit's. The layout's
+# stages take the tile's budget views (flow/top/level.mk), so that hold repair keeps
+# to the tile's minimum input budgets. A script run alone in a session (views and
+# figures, abstract, checks) reads the tile's own views, as sign-off does.
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_LIB_SLOW)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_LIB_FAST)
+ifeq ($(RUN_SCRIPT),)
+  ifeq ($(strip $(TILE_BUDGET_LIB_SLOW) $(TILE_BUDGET_LIB_FAST)),)
+    $(error TILE_BUDGET_LIB_SLOW and TILE_BUDGET_LIB_FAST are not set: the top's repair needs the tile's budget views)
+  endif
+  TILE_REPAIR_LIB_SLOW = $(TILE_BUDGET_LIB_SLOW)
+  TILE_REPAIR_LIB_FAST = $(TILE_BUDGET_LIB_FAST)
+else
+  TILE_REPAIR_LIB_SLOW = $(TILE_LIB_SLOW)
+  TILE_REPAIR_LIB_FAST = $(TILE_LIB_FAST)
+endif
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_REPAIR_LIB_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_REPAIR_LIB_FAST)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TILE_LIB_TYPICAL)
 
 # Constraints

@@ -39,9 +39,52 @@ SLOW_LIBS = $(foreach vt,RVT LVT SLVT,\
 MACRO_LIBS = $(TILE_LIB_SLOW)
 SYNTH_LIBS = $(SLOW_LIBS) $(MACRO_LIBS)
 
+# Tile views for the top's repair
+# In these copies the hold of each tile input against clk is at least its minimum
+# budget, counted from the tile's mean register clock arrival. The tile's own views
+# ask there only for the tile's own hold, 42 ps or more below the budget, so the
+# top's hold repair let data reach the tiles up to 11 ps before their budgets
+# allowed (run record 019). The layout's stages read these copies
+# (flow/top/config.mk), while sign-off and the level's own views and figures read
+# the tile's own views. The top's hold uncertainty and the repair's hold margins
+# come on top of the budget, as at every other endpoint. The budget bounds a delay
+# and carries no clock uncertainty, so the margin gives the top's 8 ps of hold
+# uncertainty back (with a margin of 0, 329 hold cells on paths into tile pins
+# left the earliest input at +34.7 ps at slow against -20).
+TILE_RESULTS ?= build/tile/orfs/results/asap7/cvu_tile/base
+TILE_BUDGET_SDC = constraints/tile/func.sdc
+TILE_BUDGET_MARGIN = -8
+TILE_BUDGET_DIR = $(abspath $(BUILD)/budget)
+TILE_BUDGET_LIB_SLOW = $(TILE_BUDGET_DIR)/cvu_tile_budget_slow.lib
+TILE_BUDGET_LIB_FAST = $(TILE_BUDGET_DIR)/cvu_tile_budget_fast.lib
+export TILE_BUDGET_LIB_SLOW TILE_BUDGET_LIB_FAST
+tile_corner_libs = $(foreach vt,RVT LVT SLVT,\
+  $(ASAP7_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIBS)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIBS)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIBS)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(ASAP7_LIBS)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+  $(ASAP7_LIBS)/fakeregfile_128x64.lib $(ASAP7_LIBS)/fakeregfile_64x64.lib
+TILE_BUDGET_KIT_slow = SS
+TILE_BUDGET_KIT_fast = FF
+
+$(TILE_BUDGET_DIR)/cvu_tile_budget_%.lib: $(TILE_VIEWS)/cvu_tile_%.lib $(TILE_RESULTS)/6_final.v \
+    $(TILE_RESULTS)/6_final.spef $(TILE_BUDGET_SDC) flow/top/tile_budget_view.tcl
+	mkdir -p $(dir $@)
+	BUDGET_CORNER=$* BUDGET_VIEW=$< BUDGET_OUT=$@ BUDGET_MARGIN=$(TILE_BUDGET_MARGIN) \
+	  BUDGET_LIBS="$(call tile_corner_libs,$(TILE_BUDGET_KIT_$*))" \
+	  BUDGET_NETLIST=$(TILE_RESULTS)/6_final.v BUDGET_SPEF=$(TILE_RESULTS)/6_final.spef \
+	  BUDGET_SDC=$(TILE_BUDGET_SDC) \
+	  $(PNR_EXE) -exit -no_init -threads $(LAYOUT_THREADS) -no_splash flow/top/tile_budget_view.tcl \
+	  > $(TILE_BUDGET_DIR)/cvu_tile_budget_$*.log 2>&1 || { tail -5 $(TILE_BUDGET_DIR)/cvu_tile_budget_$*.log; rm -f $@; exit 1; }
+	@grep '^Tile budget view' $(TILE_BUDGET_DIR)/cvu_tile_budget_$*.log
+
+$(addprefix $(BUILD)/stamps/,floorplan.done place.done cts.done route.done finish.done): \
+  $(TILE_BUDGET_LIB_SLOW) $(TILE_BUDGET_LIB_FAST)
+
 # Inputs of each stage beside the stage before it
 LEVEL_CONFIG = flow/top/config.mk $(FLOW_SDC) tools/flow.mk $(TILE_LIB_SLOW) $(TILE_LIB_FAST) \
-  $(TILE_LIB_TYPICAL)
+  $(TILE_LIB_TYPICAL) $(TILE_BUDGET_LIB_SLOW) $(TILE_BUDGET_LIB_FAST)
 FLOORPLAN_INPUTS = $(LEVEL_CONFIG) $(TILE_LEF) flow/common/scan_swap.tcl flow/top/tiles.tcl \
   flow/top/pdn.tcl flow/top/post_pdn.tcl flow/top/pins.tcl flow/top/pin_order.txt \
   flow/top/bumps.tcl flow/top/power_sources.toml rtl/common/cvu_pkg.sv
