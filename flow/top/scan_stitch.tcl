@@ -93,7 +93,7 @@ dict for {clock_name range} $domains {
     }
     set order [concat [lsort -integer -index 1 $south] [lsort -integer -decreasing -index 1 $north]]
     if {[string match *first_stage* [[lindex $order end 0] getName]] && [llength $order] > 1} {
-      set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
+      set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
     }
 
     # Scan in, flop to flop, scan out
