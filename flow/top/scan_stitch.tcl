@@ -2,8 +2,8 @@
 #
 # The core flops and the AXI flops form chains of their own, numbered after the tiles'
 # chains as in the chain map. Each domain's flops are cut into columns of nearly equal
-# count, west to east, and each chain runs along the strip's south half and back along
-# its north half. A chain never ends on a synchroniser's first stage, whose output
+# count, west to east, and each chain runs out along one half of its column and back
+# along the other. A chain never ends on a synchroniser's first stage, whose output
 # would then reach a port. The chains invert, since the scan flops have only QN.
 
 set flow_dir [file dirname [file normalize [info script]]]
@@ -80,18 +80,42 @@ dict for {clock_name range} $domains {
   }
 
   set start 0
+  set wire 0
   for {set chain 0} {$chain < $chains} {incr chain} {
     set end [expr {($chain + 1) * $total / $chains}]
     set column [lrange $members $start [expr {$end - 1}]]
     set start $end
 
-    # East along the south half, west along the north half
-    set south {}
-    set north {}
+    # East along the south half and west along the north half, or north along the
+    # west half and south along the east half, whichever needs less scan wire. Sorted
+    # by x alone, the narrow columns of the east margin chained their flops at random
+    # heights, and those scan wires took most of the margin's vertical tracks.
+    set west inf
+    set east -inf
     foreach entry $column {
-      if {[lindex $entry 2] < $middle_y} { lappend south $entry } else { lappend north $entry }
+      set west [expr {min($west, [lindex $entry 1])}]
+      set east [expr {max($east, [lindex $entry 1])}]
     }
-    set order [concat [lsort -integer -index 1 $south] [lsort -integer -decreasing -index 1 $north]]
+    set middle_x [expr {($west + $east) / 2}]
+    set best_length inf
+    foreach {split sort} [list 2 1 1 2] {
+      set middle [expr {$split == 2 ? $middle_y : $middle_x}]
+      set low {}
+      set high {}
+      foreach entry $column {
+        if {[lindex $entry $split] < $middle} { lappend low $entry } else { lappend high $entry }
+      }
+      set candidate [concat [lsort -integer -index $sort $low] [lsort -integer -decreasing -index $sort $high]]
+      set length 0
+      foreach from [lrange $candidate 0 end-1] to [lrange $candidate 1 end] {
+        incr length [expr {abs([lindex $to 1] - [lindex $from 1]) + abs([lindex $to 2] - [lindex $from 2])}]
+      }
+      if {$length < $best_length} {
+        set best_length $length
+        set order $candidate
+      }
+    }
+    incr wire $best_length
     if {[string match *first_stage* [[lindex $order end 0] getName]] && [llength $order] > 1} {
       set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
     }
@@ -130,7 +154,8 @@ dict for {clock_name range} $domains {
     drop_unread_driver $old
   }
   puts "Stitched $total $clock_name flops into chains $first to [expr {$first + $chains - 1}],\
-    [expr {$total / $chains}] to [expr {($total + $chains - 1) / $chains}] each"
+    [expr {$total / $chains}] to [expr {($total + $chains - 1) / $chains}] each,\
+    [format %.0f [expr {$wire / double([$block getDbUnitsPerMicron])}]] um from flop to flop"
 }
 
 # Nets that carry a port's name but no longer reach the port
