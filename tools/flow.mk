@@ -6,9 +6,11 @@ EQUIV_EXE ?= eqcheck
 SIM_EXE ?= poppy
 
 # Synthesis
-# tools/synth.tcl takes its settings from the environment that this rule sets.
+# tools/synth.tcl takes its settings from the environment that this rule sets. The
+# macros' views count by content, since the top is synthesised against the tile's
+# view, which changes with each tile layout.
 $(BUILD)/stamps/synth.done: FORCE | $(BUILD)/stamps
-	@scripts/stage.sh $@ $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/flow.mk \
+	@scripts/stage.sh $@ $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/flow.mk $(MACRO_LIBS) \
 	  "libs=$(SYNTH_LIBS)" -- \
 	  env SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(abspath $(BUILD)/synth) \
 	    SYNTH_SOURCES="$(abspath $(RTL_FILES))" SYNTH_SDC=$(abspath $(FLOW_SDC)) \
