@@ -2,7 +2,8 @@
 # Tile pin table from the final layout's pins and the tile's constraints of each mode
 #   tclsh checks/pin_table.tcl DEF CSV SDC...
 
-set command "make pin-table (checks/pin_table.tcl)"
+set command [expr {[info exists ::env(PIN_TABLE_COMMAND)] ? $::env(PIN_TABLE_COMMAND) : "make pin-table"}]
+append command " (checks/pin_table.tcl)"
 
 proc fail {message} {
   puts stderr "pin_table: FAIL: $message"
@@ -173,11 +174,19 @@ proc sdc_all_outputs {} {
 proc sdc_create_clock {args} {
   set name ""
   set sources {}
+  set period ""
+  set master ""
+  set factor 1.0
   for {set index 0} {$index < [llength $args]} {incr index} {
     set word [lindex $args $index]
     switch -- $word {
       -name { set name [lindex $args [incr index]] }
-      -period - -waveform - -source - -divide_by - -multiply_by - -master_clock { incr index }
+      -period { set period [lindex $args [incr index]] }
+      -source { set master [lindex $args [incr index]] }
+      -master_clock { set master [lindex $args [incr index]] }
+      -divide_by { set factor [expr {$factor * [lindex $args [incr index]]}] }
+      -multiply_by { set factor [expr {$factor / [lindex $args [incr index]]}] }
+      -waveform { incr index }
       -add - -invert - -combinational {}
       default { lappend sources {*}$word }
     }
@@ -186,7 +195,17 @@ proc sdc_create_clock {args} {
   foreach port $sources {
     dict set ::clock_pins $::mode $port $name
   }
-  dict set ::clocks $::mode $name 1
+
+  # A generated clock takes its period from the clock on its source or master
+  if {$period eq "" && $master ne ""} {
+    foreach source $master {
+      if {[dict exists $::clock_pins $::mode $source]} { set source [dict get $::clock_pins $::mode $source] }
+      if {[dict exists $::clocks $::mode $source] && [dict get $::clocks $::mode $source] ne ""} {
+        set period [expr {[dict get $::clocks $::mode $source] * $factor}]
+      }
+    }
+  }
+  dict set ::clocks $::mode $name $period
   return $name
 }
 
@@ -299,7 +318,7 @@ foreach pin $pins {
   set use [string tolower [dict get $pin use]]
   set layers [join [dict get $pin layers] " "]
   if {$use in {power ground}} {
-    lappend rows [list 4 0 [list $name $direction $use area $layers "" "" "" {*}[lrepeat [expr {2 * [llength $modes]}] ""] ""]]
+    lappend rows [list 4 0 [list $name $direction $use area $layers "" "" "" {*}[lrepeat [expr {3 * [llength $modes]}] ""] ""]]
     continue
   }
 
@@ -317,9 +336,10 @@ foreach pin $pins {
       set use clock
       set clock_name [dict get $clock_pins $mode $name]
       if {$clock_name ni $clock_names} { lappend clock_names $clock_name }
-      lappend cells "" ""
+      lappend cells "" "" ""
       continue
     }
+    lappend cells ""
     if {[dict exists $static $mode $name]} {
       lappend constants "$mode=[dict get $static $mode $name]"
     }
@@ -347,6 +367,16 @@ foreach pin $pins {
     fail "$name counts from several clocks ([join $clock_names {, }]), and the table has one clock column"
   }
 
+  # Period of the pin's clock in each mode, ahead of that mode's delays
+  set clock_name [lindex $clock_names 0]
+  set position 0
+  foreach mode $modes {
+    if {$clock_name ne "" && [dict get $clocks $mode $clock_name] ne ""} {
+      lset cells $position [format %.10g [dict get $clocks $mode $clock_name]]
+    }
+    incr position 3
+  }
+
   set along [expr {$side in {south north} ? $x : $y}]
   set order [lsearch -exact {south west north east} $side]
   lappend rows [list $order $along [list $name $direction $use $side $layers \
@@ -356,7 +386,7 @@ foreach pin $pins {
 # Signal pins along each edge, then the supplies
 set header {pin direction use side layer x_um y_um clock}
 foreach mode $modes {
-  lappend header ${mode}_max_ps ${mode}_min_ps
+  lappend header ${mode}_period_ps ${mode}_max_ps ${mode}_min_ps
 }
 lappend header static
 set temporary $csv_file.new
