@@ -64,12 +64,79 @@ def numbering(interface):
     return per_tile, memories, registers
 
 
+# Placement in the layouts
+# Each orientation is a pair of mirror flags (about the y axis, about the x axis), so
+# placing a macro inside a placed tile adds the flags modulo 2. Rotated ones do not occur.
+MIRRORS = {"N": (0, 0), "FN": (1, 0), "FS": (0, 1), "S": (1, 1)}
+ORIENTATIONS = {flags: name for name, flags in MIRRORS.items()}
+
+
+def read_def(path, names):
+    """Units, die size and the placement of the named components of a DEF."""
+    text = Path(path).read_text()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    die = re.search(r"^DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;", text, re.M)
+    if not units or not die:
+        fail(f"{path} has no UNITS or no DIEAREA from the origin")
+    places = {}
+    for match in re.finditer(r"^\s*- (\S+) (\S+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+) ;", text, re.M):
+        if match.group(1) in names:
+            places[match.group(1)] = (match.group(2), int(match.group(3)), int(match.group(4)), match.group(5))
+    missing = sorted(set(names) - set(places))
+    if missing:
+        fail(f"{path} does not place {', '.join(missing[:3])}")
+    for name, (_, _, _, orientation) in places.items():
+        if orientation not in MIRRORS:
+            fail(f"{path}: {name} is placed {orientation}, which the map does not turn")
+    return int(units.group(1)), (int(die.group(1)), int(die.group(2))), places
+
+
+def macro_size(lef, master):
+    match = re.search(rf"^MACRO {master}\b.*?^\s*SIZE ([\d.]+) BY ([\d.]+) ;", Path(lef).read_text(), re.M | re.S)
+    if not match:
+        fail(f"{lef} has no SIZE of {master}")
+    return float(match.group(1)), float(match.group(2))
+
+
+def place_in_tile(macro, size, tile, tile_size, units):
+    """Lower left corner in um and orientation of a tile's macro in the top."""
+    _, x, y, orientation = macro
+    _, tile_x, tile_y, tile_orientation = tile
+    width, height = size[0] * units, size[1] * units
+    flip_x, flip_y = MIRRORS[tile_orientation]
+    xs = [tile_x + (tile_size[0] - u if flip_x else u) for u in (x, x + width)]
+    ys = [tile_y + (tile_size[1] - v if flip_y else v) for v in (y, y + height)]
+    flags = tuple(a ^ b for a, b in zip(MIRRORS[orientation], MIRRORS[tile_orientation]))
+    return f"{min(xs) / units:.3f}", f"{min(ys) / units:.3f}", ORIENTATIONS[flags]
+
+
+def check_netlists(tile_netlist, top_netlist, tile_names, instances):
+    """Every tile instance in the top's netlist and every macro in the tile's."""
+    top_text = Path(top_netlist).read_text()
+    for name in tile_names:
+        if not re.search(rf"^\s*cvu_tile\s+{name}\s*\(", top_text, re.M):
+            fail(f"{top_netlist} has no cvu_tile instance {name}")
+    tile_text = Path(tile_netlist).read_text()
+    for name, master in instances.items():
+        if not re.search(rf"^\s*{master}\s+\\?{re.escape(name)}\s*\(", tile_text, re.M):
+            fail(f"{tile_netlist} has no {master} instance {name}")
+
+
 def main():
     global ROOT
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--root", type=Path, default=ROOT, help="checkout to read (default: this one)")
     parser.add_argument("--output", type=Path, help="map to write (default: doc/bist_map.csv)")
+    parser.add_argument("--tile-netlist", help="tile netlist that must hold every macro")
+    parser.add_argument("--top-netlist", help="top netlist that must hold every tile")
+    parser.add_argument("--tile-def", help="tile layout, for the macros' placement")
+    parser.add_argument("--top-def", help="top layout, for the tiles' placement")
+    parser.add_argument("--lef", nargs="*", default=[], help="LEF files with the macros' sizes")
     arguments = parser.parse_args()
+    netlists = [arguments.tile_netlist, arguments.top_netlist]
+    layouts = [arguments.tile_def, arguments.top_def]
+    if any(netlists) and not all(netlists) or any(layouts) and not all(layouts):
+        fail("give both netlists and both layouts, or neither")
     ROOT = arguments.root.resolve()
     output = arguments.output or ROOT / "doc" / "bist_map.csv"
 
@@ -115,6 +182,24 @@ def main():
             fail(f"rtl/common/{module}.sv holds {len(found)} macros, not one")
         macros[module] = found[0]
 
+    # The release layout, where given
+    hierarchy_names = {f"{memory}.{macros[wrappers[memory][0]][1]}": macros[wrappers[memory][0]][0]
+                       for memory in memories}
+    if all(netlists):
+        check_netlists(*netlists, tile_numbers.values(), hierarchy_names)
+    if all(layouts):
+        units, _, macro_places = read_def(arguments.tile_def, hierarchy_names)
+        top_units, _, tile_places = read_def(arguments.top_def, set(tile_numbers.values()))
+        _, tile_size, _ = read_def(arguments.tile_def, set())
+        if top_units != units:
+            fail("the tile and top layouts have different units")
+        sizes = {}
+        for master in set(hierarchy_names.values()):
+            found = [lef for lef in arguments.lef if re.search(rf"^MACRO {master}\b", Path(lef).read_text(), re.M)]
+            if len(found) != 1:
+                fail(f"{len(found)} of the LEF files define {master}")
+            sizes[master] = macro_size(found[0], master)
+
     # One row a memory
     rows = []
     for t, tile_name in sorted(tile_numbers.items()):
@@ -126,18 +211,25 @@ def main():
             if len(register) != 1:
                 fail(f"flag {flag} is in {len(register)} MBIST_FAIL registers")
             name, address, first, _, low = register[0]
-            rows.append([t, tile_name, f"{tile_name}/{memory}/{macro}", master, flag, name, address,
-                         flag - first + low])
+            row = [t, tile_name, f"{tile_name}/{memory}/{macro}", master, flag, name, address, flag - first + low]
+            if all(layouts):
+                row += place_in_tile(macro_places[f"{memory}.{macro}"], sizes[master], tile_places[tile_name],
+                                     tile_size, units)
+            rows.append(row)
     flagged = sum(entry[3] - entry[2] + 1 for entry in registers)
     if flagged != len(rows):
         fail(f"the registers hold {flagged} flags, the RTL has {len(rows)} memories")
 
     with output.open("w", newline="") as handle:
-        handle.write(f"# Generated by {COMMAND} from rtl/top/cvu_top.sv, rtl/tile/cvu_tile.sv "
-                     "and doc/interface.rst. Do not edit.\n")
+        sources = ["rtl/top/cvu_top.sv", "rtl/tile/cvu_tile.sv", "doc/interface.rst"]
+        sources += [path for path in netlists + layouts if path]
+        handle.write(f"# Generated by {COMMAND} from {', '.join(sources[:-1])} and {sources[-1]}. Do not edit.\n")
+        if all(layouts):
+            handle.write("# x_um and y_um give the lower left corner of the memory in cvu_top, "
+                         "and orientation its orientation there.\n")
         writer = csv.writer(handle, lineterminator="\n")
         writer.writerow(["tile", "tile_instance", "memory_path", "memory_type", "flag", "register",
-                         "address", "bit"])
+                         "address", "bit"] + (["x_um", "y_um", "orientation"] if all(layouts) else []))
         writer.writerows(rows)
     print(f"bist_map: {len(rows)} memories in {len(tile_numbers)} tiles, flags 0 to {len(rows) - 1} "
           f"in {', '.join(entry[0] for entry in registers)}, written to {output}")
