@@ -139,6 +139,8 @@ include flow/handoff.mk
 # level (tile first: the top's levels check reads the tile's verdict, and the top
 # runs whatever the tile's verdict), and the project's own checks of what the
 # command does not measure. Both runs record their figures in runs/signoff.csv.
+# make handoff follows this and make signoff-grade, since it hands over the IR
+# drop of all four runs.
 .PHONY: signoff signoff-levels signoff-scripts
 signoff: signoff-levels signoff-scripts
 
@@ -147,8 +149,6 @@ signoff-levels:
 	$(MAKE) --no-print-directory LEVEL=tile abstract
 	$(MAKE) --no-print-directory LEVEL=top finish
 	$(MAKE) --no-print-directory LEVEL=top abstract
-	$(MAKE) --no-print-directory LEVEL=tile handoff
-	$(MAKE) --no-print-directory LEVEL=top handoff
 	status=0; \
 	signoff run -j $(NUM_CORES) --record signoff/cvu_tile.toml || status=1; \
 	signoff run -j $(NUM_CORES) --record signoff/cvu_top.toml || status=1; \

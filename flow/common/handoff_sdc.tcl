@@ -20,7 +20,7 @@ if {[info exists ::env(FLOW_ONLY_VARIABLES)]} {
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 
-set sdc $views/$::env(DESIGN_NAME)_$::env(HANDOFF_MODE).sdc
+set sdc $views/$::env(HANDOFF_VIEW).sdc
 write_sdc $sdc
 
 # Port drivers by cell name alone
