@@ -15,9 +15,18 @@ Hand-off views
 ``make handoff`` writes the views of both levels from their final layouts, into
 ``build/handoff/cvu_tile/`` and ``build/handoff/cvu_top/``. The top's views
 contain the tiles, and the tile's views are handed over too, for flat timing and
-for checks inside the block. Each folder has a short README that names the
-commit the views were made from. A view that can't be made stops make, and the
-folder is written afresh on every run.
+for checks inside the block. One layout of each level serves both speed grades
+(see Speed grades), so each folder holds one GDS, LEF, netlist and SPEF, and
+the constraints of both grades. Each folder has a short README that names the
+commit the views were made from and says which file belongs to which grade.
+A view that can't be made stops make, the folder is written afresh on every
+run, and make fails when a file of the table below is missing or empty.
+``make handoff-check`` repeats that test on a folder.
+
+``make handoff`` runs after the sign-off of both grades (``make signoff`` and
+``make signoff-grade``), because it hands over their IR drop results. It stops
+when a sign-off report is missing or was made on another GDS than the one it
+hands over, so the IR figures always belong to the layout in the folder.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +51,7 @@ folder is written afresh on every run.
      - ``*_slow.lib``, ``*_fast.lib``
      - a timing model in ``func`` for each corner, slow (SS, 0.63 V, 100 C)
        and fast (FF, 0.77 V, 0 C), each written in a session of its own with
-       the built clock tree and the extracted wires
+       the built clock tree and the extracted wires, for both grades
      - the kit's libraries of that corner and the register files' typical
        view
    * - Liberty, typical
@@ -63,12 +72,38 @@ folder is written afresh on every run.
      - the ASAP7 rules file, which holds one model, so the two files are
        equal. The top's files hold its own nets, and flat timing reads the
        tile's file once for each of ``u_tile_0`` to ``u_tile_7``.
-   * - SDC
+   * - SDC, 1.0 GHz
      - ``*_func.sdc``, ``*_mbist.sdc``, ``*_shift.sdc``
      - the mode's constraints from ``constraints/``, read on the final
        database with the parasitics of both corners and written out again
      - the final clock tree, which sets the register that the port delays
        count from
+   * - SDC, 1.1 GHz
+     - ``*_1g1_func.sdc``, ``*_1g1_mbist.sdc``, ``*_1g1_shift.sdc``
+     - the same from the grade's constraints, which ``make grade-sdc`` writes
+       from ``constraints/``
+     - the same clock tree and register
+   * - Tile pin tables
+     - ``cvu_tile_pins.csv`` (1.0 GHz), ``cvu_tile_1g1_pins.csv`` (1.1 GHz)
+     - the pin table script, from the final tile layout and the tile's
+       constraints of the grade (see Tile pins)
+     - the pins of the final layout
+   * - Scan chain map
+     - ``cvu_top_chain_map.csv``
+     - the chain map script, which traces every chain through the netlists
+       of both levels (see Scan chain map)
+     - the handed-over netlists
+   * - BIST map
+     - ``cvu_top_bist_map.csv``
+     - the BIST map script, from the flag numbering of Interface, checked
+       against both netlists and placed from both final layouts (see BIST
+       map)
+     - the handed-over netlists and layouts
+   * - IR drop
+     - ``cvu_tile_ir_drop_estimate.csv``, ``cvu_top_ir_drop_estimate.csv``
+     - the static drop of each rail, copied from the sign-off reports of the
+       level's two configurations (see Power)
+     - the abstract memory models, so every figure is an estimate
 
 The committed constraints count every port delay from the register nearest
 the mean clock arrival, which a procedure of the sign-off command finds on the
@@ -80,10 +115,66 @@ times ``func`` with ``scan_en`` and ``mbist_mode`` free). Times are in ps and
 capacitances in fF. The reason for each exception stays in the committed
 constraints.
 
+Speed grades
+------------
+
+Release 1.1 has one layout of each level, signed off at two speeds: 1.0 GHz
+(sign-off configurations ``cvu_tile`` and ``cvu_top``) and the 1.1 GHz grade
+with a 909 ps core clock (``cvu_tile_1g1`` and ``cvu_top_1g1``). The integrator
+takes the same GDS, LEF, netlist, SPEF and Liberty views at both grades, and
+the constraints, tile pin table and IR figures of the grade that the chip
+runs at:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.0 GHz
+     - 1.1 GHz
+   * - ``clk`` in ``func`` and ``mbist``
+     - 1,000 ps
+     - 909 ps
+   * - ``axi_clk`` in ``func`` and ``mbist``
+     - 2,000 ps
+     - 1,818 ps
+   * - Both clocks in ``shift``
+     - 10,000 ps
+     - 10,000 ps
+   * - Constraints
+     - ``cvu_top_func.sdc``, ``cvu_top_mbist.sdc``, ``cvu_top_shift.sdc``
+     - ``cvu_top_1g1_func.sdc``, ``cvu_top_1g1_mbist.sdc``,
+       ``cvu_top_1g1_shift.sdc``
+   * - Tile pin table
+     - ``cvu_tile_pins.csv``
+     - ``cvu_tile_1g1_pins.csv``
+   * - Timing views
+     - ``cvu_top_slow.lib``, ``cvu_top_fast.lib``
+     - the same files
+   * - IR drop
+     - rows ``cvu_tile`` and ``cvu_top``
+     - rows ``cvu_tile_1g1`` and ``cvu_top_1g1``
+
+``make grade-sdc`` writes the grade's constraints from the committed ones and
+changes only the figures that follow from the period. In the hand-off SDC of
+``func`` and ``mbist`` these are the period of ``clk``, which ``axi_clk`` is
+generated from, and at the top the bounds of one period on ``rst_n`` and of
+two on ``axi_rst_n``. ``shift`` is the same at both grades. Every port delay and
+every uncertainty keeps its figure in ps, so the outside budgets of Port
+timing hold at both grades, and the block's own paths from and to its pins
+have 91 ps less at 1.1 GHz (182 ps in the AXI domain).
+
+The Liberty views are timing models of the final layout in ``func``, written
+with the grade's constraints. Written again with the 1.0 GHz constraints, the
+slow and fast views of both levels came out byte for byte the same, because
+the model holds the layout's arcs and no period. The integrator reads the same
+``*_slow.lib`` and ``*_fast.lib`` at both grades and times them at the chip's
+period.
+
 Clocks
 ------
 
-``clk`` is the core clock, 1.0 GHz in use and in memory BIST. ``axi_clk`` is
+``clk`` is the core clock, 1.0 GHz in use and in memory BIST, or 1.1 GHz
+(909 ps) at the speed grade. ``axi_clk`` is
 ``clk`` divided by two outside the block, so that every rising edge of
 ``axi_clk`` comes with a rising edge of ``clk``. The block times the two as
 synchronous clocks and has no synchroniser between them. The SDC takes the
@@ -146,15 +237,18 @@ length:
 
    * - Reset
      - Minimum length
-     - In use
+     - At 1.0 GHz
+     - At 1.1 GHz
      - In ``shift``
    * - ``rst_n``
      - 16 ``clk`` cycles
      - 16 ns
+     - 14.6 ns
      - 160 ns
    * - ``axi_rst_n``
      - 8 ``axi_clk`` cycles
      - 16 ns
+     - 14.6 ns
      - 80 ns
 
 A core reset alone keeps the AXI registers, and an AXI reset alone lets the
@@ -222,12 +316,17 @@ Inside the block, every tile pin is on the tile's edge that faces the strip,
 Tile pins
 ---------
 
-The tile pin table, generated from the final layout (``doc/tile_pins.csv``,
-written by ``make pin-table``), has one row for each of the tile's 405 pins. A
-row gives the direction, side and layer of the pin, its centre in um from the
-tile's lower left corner, its clock, and the maximum and minimum input or output
-delay of each mode in ps, as the tile's constraints set them (Tile port
-budgets). The last column names the modes that hold the pin constant.
+The hand-off holds a tile pin table for each grade, ``cvu_tile_pins.csv`` at
+1.0 GHz and ``cvu_tile_1g1_pins.csv`` at 1.1 GHz. Both are generated from the
+final tile layout and the tile's constraints of that grade, and
+``doc/tile_pins.csv`` is the committed copy at 1.0 GHz (``make pin-table``).
+A table has one row for each of the tile's 405 pins. A row gives the
+direction, side and layer of the pin, its centre in um from the tile's lower
+left corner, its clock, and for each mode the clock's period and the maximum
+and minimum input or output delay in ps, as the tile's constraints set them
+(Tile port budgets). The last column names the modes that hold the pin
+constant. The two tables differ only in the period of ``func`` and ``mbist``,
+since the delays keep their figures at the grade.
 
 Every signal pin is on M5 on the south edge of the tile master, centred at
 y = 0.2 um, in the order of ``flow/tile/pin_order.txt``. The north row of tiles
@@ -301,68 +400,67 @@ Tile port budgets
 Every tile input is registered at the tile's edge, and every tile output
 comes from a register. The top's strip registers stand next to each tile
 column, a short wire from the tile's pins. The budgets therefore split the
-cycle at the tile's pins. They were measured on the routed top, at both corners
-and over all eight tiles (run record 012, ``make measure-port-budget``), as the
-delay at each tile pin counted from the tile's mean clock arrival (the top's
-latency at the tile's clock pin plus the tile's insertion delay). Each maximum
-is the worst measured delay plus 100 ps, and never less than the plan's 600 ps.
-Each minimum is the best measured delay less 20 ps, and 0 at most.
+cycle at the tile's pins. They were measured on the grade's routed top, at
+both corners, in ``func`` and ``mbist`` and over all eight tiles (run record
+018, ``make measure-port-budget``), as the delay at each tile pin counted from
+the tile's mean clock arrival (the top's latency at the tile's clock pin plus
+the tile's insertion delay). Each maximum is the worst measured delay plus
+50 ps, rounded up to 10 ps and never less than 600 ps. Each minimum is the
+best measured delay less 20 ps, rounded down to 10 ps, and 0 at most. The
+measured delays are given in the specification (Tile port budgets).
+
+The top's share is the same in ps at both grades. The tile keeps the period
+less the top's share and the 30 ps of setup uncertainty, which is 91 ps less
+at 1.1 GHz:
 
 .. list-table::
    :header-rows: 1
 
    * - Pins
      - Direction
-     - Measured, worst and best (ps)
      - Top's share, max and min (ps)
-   * - ``bc_*``
+     - Tile's part at 1.0 GHz and 1.1 GHz (ps)
+   * - ``bc_*``, ``ctl_*``, ``snap_req``, ``snap_row``, ``snap_col``,
+       ``mbist_mode``, ``mbist_start``, ``rst_n``, ``tile_id``, ``test_mode``
      - in
-     - 382, 23
-     - 600, 0
-   * - ``ctl_*``
-     - in
-     - 229, 23
-     - 600, 0
-   * - ``snap_req``, ``snap_row``, ``snap_col``
-     - in
-     - 338, 25
-     - 600, 0
-   * - ``mbist_mode``, ``mbist_start``, ``rst_n``
-     - in
-     - 184, 20
-     - 600, 0
+     - 600, -20
+     - 370, 279
    * - ``snap_data``, ``sum_dev``, ``sum_off``, ``sum_trace``
      - out
-     - under 400, 20
-     - 600, 0
+     - 600, -20 (-30 in ``shift``)
+     - 370, 279
    * - ``snap_valid``
      - out
-     - 675, 43
-     - 740, 0
+     - 650, -30
+     - 320, 229
    * - ``sum_valid``
      - out
-     - 712, 34
-     - 750, 0
+     - 700, 0
+     - 270, 179
    * - ``mbist_done``, ``mbist_fail``
      - out
-     - 315, -11
-     - 600, -40
-   * - ``scan_in``, ``scan_out`` (functional modes)
+     - 600, -50
+     - 370, 279
+   * - ``scan_in`` (functional modes)
+     - in
+     - 640, -20
+     - 330, 239
+   * - ``scan_out`` (functional modes)
+     - out
+     - 600, 0
+     - 370, 279
+   * - ``scan_in``, ``scan_out``, ``scan_en`` (``shift``)
      - in, out
-     - 614, 15
-     - 710 and 720, -10 and 0
-   * - ``scan_in``, ``scan_out``, ``scan_en`` (shift)
-     - in, out
-     - 2,414 and 4,067, 15
-     - 4,000 (``scan_en`` 4,170), -10 and 0
+     - 4,000 (``scan_en`` 4,170), -20 on ``scan_in`` and 0 otherwise
+     - 5,970 (``scan_en`` 5,800) at both grades
 
-The two valid outputs drive the select of the top's payload muxes in every
-column, so the top needs them early. They take half of what the tile has left
-after its own path instead of the full 100 ps, which leaves the tile about
-220 ps for its register and pin buffer. The BIST flags reach the top's flag
-copies slightly before the tile's mean clock, so the tile holds them 40 ps.
-``tile_id`` and ``test_mode`` are constant at the top and keep 600 ps.
-Setup uncertainty (30 ps) takes the rest of the 1,000 ps.
+The top's share of ``scan_in`` is held to 640 ps, whatever the measured delay
+gives, so that the tile keeps room for the hold delay that its chain ends need.
+The BIST flags reach the top's flag copies slightly before the tile's mean
+clock, so the tile holds them 50 ps. ``tile_id`` and ``test_mode`` are
+constant at the top and keep 600 ps. In ``shift`` the chain ends and
+``scan_en`` come from the top's test pins across the strip without
+registers, and the 10 ns shift period is the same at both grades.
 
 Power
 -----
@@ -382,37 +480,47 @@ because the two drops add. It is computed at the typical corner (0.70 V) with
 the sign-off command's workload. The requirements count each 128x64 memory at
 2 mW and each 64x64 memory at 1 mW. The sign-off command adds these figures
 to the power that the memories' abstract Liberty gives (about 5.5 mW each at
-the workload), so the figures below are higher than the requirements' count
-and err on the safe side.
+the workload at 1.0 GHz and 6.2 mW at 1.1 GHz), so the figures below are
+higher than the requirements' count and err on the safe side.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Tile
-     - Top
-     - Sum
-   * - Power (mW, typical corner)
-     - 79.7 a tile, of which 66.7 in its nine memories
-     - 650.4 for the block, the eight tiles included
-     -
-   * - Drop on ``VDD``
-     - 0.35% (2.43 mV)
-     - 0.33% (2.32 mV)
-     - 0.68% of 3%
-   * - Drop on ``VSS``
-     - 0.33% (2.31 mV)
-     - 0.31% (2.15 mV)
-     - 0.64% of 3%
+   * - Configuration
+     - Power (mW, typical corner)
+     - Drop on ``VDD``
+     - Drop on ``VSS``
+   * - ``cvu_tile`` (1.0 GHz)
+     - 79.9 a tile, of which 66.7 in its nine memories
+     - 0.40% (2.77 mV)
+     - 0.39% (2.72 mV)
+   * - ``cvu_tile_1g1`` (1.1 GHz)
+     - 87.7 a tile, of which 73.2 in its nine memories
+     - 0.43% (3.04 mV)
+     - 0.43% (2.99 mV)
+   * - ``cvu_top`` (1.0 GHz)
+     - 716.9 for the block, the eight tiles included
+     - 0.28% (1.92 mV)
+     - 0.29% (2.01 mV)
+   * - ``cvu_top_1g1`` (1.1 GHz)
+     - 718.4 for the block, the eight tiles included
+     - 0.30% (2.08 mV)
+     - 0.30% (2.13 mV)
 
-The figures are from the sign-off runs of run record 013 and rest on the
-abstract memory models, so they are estimates. The top's analysis takes each
-tile's current at the centre of every supply pin shape of the tile's
-abstract. The abstract therefore gives each M6 strap as abutting pieces one
-M5 strap pitch (2.16 um) long, which is where the tile draws its current.
-With one shape a strap, the whole current of a strap entered at its middle,
-up to 4.4 um from the nearest M7 strap, and the top read 3.7% (run record
-012). The drop ahead of the bumps is the chip's.
+The drops of the two levels add to 0.67% on ``VDD`` and 0.68% on ``VSS`` at
+1.0 GHz, and to 0.73% on both rails at 1.1 GHz, against 3%. The figures are
+from the sign-off runs of run record 019 and rest on the abstract memory
+models, so they are estimates. The hand-off carries them for each level in
+``*_ir_drop_estimate.csv``, one row a rail and configuration, with the worst
+instance and its location. Both top runs count each tile at 87.7 mW, its
+power at 909 ps, so the top's figures at 1.0 GHz err on the safe side.
+
+The top's analysis takes each tile's current at the centre of every supply
+pin shape of the tile's abstract. The abstract therefore gives each M6 strap
+as abutting pieces one M5 strap pitch (2.16 um) long, which is where the tile
+draws its current. With one shape a strap, the whole current of a strap
+entered at its middle, up to 4.4 um from the nearest M7 strap, and the top
+read 3.7% (run record 012). The drop ahead of the bumps is the chip's.
 
 Estimates
 ---------
@@ -447,8 +555,8 @@ What was run and what was not
      - real layouts, real slow and fast timing views and real power views
    * - Timing
      - each level at sign-off in every mode at the slow and fast corners
-       with extracted parasitics and 5% OCV, and flat timing across both
-       levels with an own script
+       with extracted parasitics and 5% OCV, at 1.0 GHz and at 1.1 GHz, and
+       flat timing across both levels with an own script
      - the typical corner (its Liberty view is an estimate), signal
        integrity
    * - Power and IR drop
@@ -463,7 +571,9 @@ What was run and what was not
 Scan chain map
 --------------
 
-The scan chain map is written by a script from the stitched layout. For each
+The scan chain map (``cvu_top_chain_map.csv`` in the hand-off, committed as
+``doc/chain_map.csv``) is traced by a script through the netlists of both
+levels that are handed over. It is the same at both grades. For each
 of the 186 chains at the top's pins it gives the index, its ``scan_in`` and
 ``scan_out`` ports, where it lies (a chain of a tile, a core chain of the top
 or an AXI chain of the top), its clock, its flop count (at most 300) and the
@@ -478,9 +588,15 @@ their own, clocked by ``axi_clk``.
 BIST map
 --------
 
-The BIST map is also written by a script from the layout. For each of the 72
+The BIST map (``cvu_top_bist_map.csv`` in the hand-off) is also written by a
+script. It takes the flag numbering from Interface and the memories from the
+RTL, checks that both handed-over netlists hold every tile and memory, and
+places each memory from the final layouts of both levels. It is the same at
+both grades. ``doc/bist_map.csv`` is the committed copy without the placement,
+written from the RTL alone (``make bist-map``), so that CI can compare it
+without a layout. For each of the 72
 fail flags it gives the flag number ``9t + m``, the AXI register and bit that
 holds it, the tile (``u_tile_t``), the memory wrapper (``u_cmem0`` to
 ``u_cmem7``, or ``u_xmem`` for ``m = 8``), the macro's instance path and
-master, and its location and orientation in the layout. A failing flag then
+master, and its lower left corner in um and its orientation in ``cvu_top``. A failing flag then
 leads straight to one placed memory.
