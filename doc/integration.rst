@@ -159,8 +159,8 @@ changes only the figures that follow from the period. In the hand-off SDC of
 ``func`` and ``mbist`` these are the period of ``clk``, which ``axi_clk`` is
 generated from, and at the top the bounds of one period on ``rst_n`` and of
 two on ``axi_rst_n``. ``shift`` is the same at both grades. Every port delay and
-every uncertainty keeps its figure in ps, so the outside budgets of Port
-timing hold at both grades, and the block's own paths from and to its pins
+every uncertainty keeps its figure in ps, so the outside budgets of the top's
+ports (see Clocks) hold at both grades, and the block's own paths from and to its pins
 have 91 ps less at 1.1 GHz (182 ps in the AXI domain).
 
 The Liberty views are timing models of the final layout in ``func``, written
