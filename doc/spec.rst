@@ -1338,8 +1338,17 @@ minimum budget, and the rest is unchanged. The mean is measured on the routed
 tile as the port-budget check measures it (227.8 ps at slow and 126.7 ps at
 FF, which lie 89.9 and 51.8 ps above the view's ``min_clock_tree_path``).
 The budget bounds a delay and carries no clock uncertainty, so the views give
-the top's 8 ps of hold uncertainty back. Sign-off, the top's own views and
-the checks read the tile's views as written.
+the top's 8 ps of hold uncertainty back. The same views hold the tile
+outputs to their maximum budgets. Each output's late clock-to-output arc is
+raised, where it is shorter, to the tile's mean register clock arrival plus
+the period less the output's maximum output delay, divided by the top's late
+derate of 1.05, which the top applies to the arc again. The tile's SDC charges
+its own 30 ps of setup uncertainty, so the views give the top's 30 ps back,
+and the route ECO's 15 ps of setup margin stands between the repair and the
+budget. Run record 019's top took up to 617.9 ps of the 600 ps budget at
+``scan_out``, since the tile's own view launches the chain ends about 170 ps
+earlier than the budget allows. Sign-off, the top's own views and the checks
+read the tile's views as written.
 
 Crosstalk on the nets over the tiles
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -53,7 +53,16 @@ SYNTH_LIBS = $(SLOW_LIBS) $(MACRO_LIBS)
 # left the earliest input at +34.7 ps at slow against -20).
 TILE_RESULTS ?= build/tile/orfs/results/asap7/cvu_tile/base
 TILE_BUDGET_SDC = constraints/tile/func.sdc
-TILE_BUDGET_MARGIN = -8
+TILE_BUDGET_HOLD_MARGIN = -8
+
+# The same copies launch each tile output no earlier than the layout's period less
+# the output's maximum budget after the tile's mean register clock arrival, so that
+# setup repair keeps the top's share within the budget. The tile's own views launch
+# the chain ends about 170 ps earlier than that, and the top took up to 617.9 ps of
+# a 600 ps budget at scan_out (run record 019). The tile's SDC charges the 30 ps of
+# setup uncertainty on its own side, so the margin gives the top's 30 ps back. The
+# route ECO's 15 ps of setup margin then stands between its repair and the budget.
+TILE_BUDGET_SETUP_MARGIN = -30
 TILE_BUDGET_DIR = $(abspath $(BUILD)/budget)
 TILE_BUDGET_LIB_SLOW = $(TILE_BUDGET_DIR)/cvu_tile_budget_slow.lib
 TILE_BUDGET_LIB_FAST = $(TILE_BUDGET_DIR)/cvu_tile_budget_fast.lib
@@ -68,10 +77,14 @@ tile_corner_libs = $(foreach vt,RVT LVT SLVT,\
 TILE_BUDGET_KIT_slow = SS
 TILE_BUDGET_KIT_fast = FF
 
+# The stamps name the budget views by their absolute paths, so the rule does too.
+# Under a relative path it matched no prerequisite, and the views were not made
+# again when the tile or the generator changed.
 $(TILE_BUDGET_DIR)/cvu_tile_budget_%.lib: $(TILE_VIEWS)/cvu_tile_%.lib $(TILE_RESULTS)/6_final.v \
-    $(TILE_RESULTS)/6_final.spef $(TILE_BUDGET_SDC) flow/top/tile_budget_view.tcl
+    $(TILE_RESULTS)/6_final.spef $(TILE_BUDGET_SDC) $(FLOW_SDC) flow/top/tile_budget_view.tcl
 	mkdir -p $(dir $@)
-	BUDGET_CORNER=$* BUDGET_VIEW=$< BUDGET_OUT=$@ BUDGET_MARGIN=$(TILE_BUDGET_MARGIN) \
+	BUDGET_CORNER=$* BUDGET_VIEW=$< BUDGET_OUT=$@ BUDGET_FLOW_SDC=$(FLOW_SDC) \
+	  BUDGET_HOLD_MARGIN=$(TILE_BUDGET_HOLD_MARGIN) BUDGET_SETUP_MARGIN=$(TILE_BUDGET_SETUP_MARGIN) \
 	  BUDGET_LIBS="$(call tile_corner_libs,$(TILE_BUDGET_KIT_$*))" \
 	  BUDGET_NETLIST=$(TILE_RESULTS)/6_final.v BUDGET_SPEF=$(TILE_RESULTS)/6_final.spef \
 	  BUDGET_SDC=$(TILE_BUDGET_SDC) \
