@@ -157,7 +157,7 @@ signoff-levels:
 signoff-scripts:
 	$(MAKE) --no-print-directory LEVEL=tile place
 	$(MAKE) --no-print-directory -k check-floorplan-tile check-floorplan-top TOP_PLACED_DEF=build/top/views/cvu_top_6_final.def \
-	  xcheck-gates chain-map-check scan-shift gate-mbist flat-timing measures
+	  xcheck-gates chain-map-check scan-shift gate-mbist flat-timing measures measure-port-budget
 
 # Sign-off of the speed grade from a clean checkout
 # The same layouts, the grade's two configurations (tile first, for the top's levels
