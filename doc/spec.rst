@@ -1066,10 +1066,12 @@ stays on its early branch of the tree (about 440 ps), because the outputs keep
 only +48.3 ps (``out_last``) at 0.909 ns and would lose what a later clock
 gives the input. Without the hold cells the hold of these four endpoints at FF
 drops from +56.4 ps by their delay at FF, about 45 ps by estimate. It must
-stay at least +3 ps, or the input gets a plain buffer ahead of the gates
-instead of a hold cell. Each BUFx2 gives about 9 ps of hold at FF and takes
-about 28 ps of setup at slow, so the input has room for one: with a threshold
-of 5 ps a second one went in, and flat timing at 909 ps missed setup on
+stay at least +5 ps, or the endpoint that is short gets a plain buffer ahead
+of its data pin instead of a hold cell. The buffers once went behind the port
+buffer, where each BUFx2 (about 9 ps of hold at FF, about 28 ps of setup at
+slow) delayed all four endpoints. ``snapshot_done_toggle``, two gates from the
+pin, is short of hold, and ``read_select``, four gates away, is short of
+setup: with two buffers there, flat timing at 909 ps missed setup on
 ``read_select`` by 13.1 ps.
 
 In release 1.0 the read pointer is decoded into an 18-way head select of 129

@@ -2,9 +2,11 @@
 # HOLD_FREE_INPUTS names input ports whose paths to their registers get no hold
 # cell: the nets and cells from each port to its endpoints are kept from the hold
 # repair, and released after it. If the hold of those endpoints then falls below
-# HOLD_FREE_MARGIN ps at a corner, the port's buffer gets plain buffers
-# (HOLD_FREE_BUFFER) behind it, one at a time, until the margin holds or
-# HOLD_FREE_MAX_BUFFERS are placed. Sourced by the hold repair of the tree and of
+# HOLD_FREE_MARGIN ps at a corner, the endpoint shortest of hold gets a plain
+# buffer (HOLD_FREE_BUFFER) ahead of its data pin, one at a time, until the margin
+# holds or HOLD_FREE_MAX_BUFFERS are placed. Buffers behind the port buffer
+# delayed every endpoint, and out_ready's setup-critical one missed setup in flat
+# timing at 909 ps with two of them (run record 020). Sourced by the hold repair of the tree and of
 # the route ECO, inside a procedure of the flow: shared names are global. On the
 # routed database the new buffer's net keeps no extracted wire until it is routed,
 # so the ECO times it without one.
@@ -63,16 +65,18 @@ proc ::hold_free_end {{refresh {estimate_parasitics -placement}}} {
     set slack [::hold_free_slack $ends]
     set added 0
     while {$slack < $margin && $added < $limit} {
-      # The port's own net feeds the port buffer; the buffer's output net takes the delay.
-      set port_net [get_nets -of_objects [get_ports $port_name]]
-      set loads [get_pins -quiet -of_objects $port_net -filter "direction == input"]
-      if {[llength $loads] != 1} {
-        utl::error FLW 91 "hold-free input $port_name: expected one port buffer, found [llength $loads] loads"
+      # The buffer goes ahead of the endpoint that is shortest of hold alone, so
+      # that the other endpoints keep their setup slack.
+      set worst_end ""
+      set worst inf
+      foreach end $ends {
+        set end_slack [get_property [get_pins $end] slack_min]
+        if {$end_slack ne "" && $end_slack < $worst} {
+          set worst $end_slack
+          set worst_end $end
+        }
       }
-      set buffer_out [get_pins -of_objects [get_cells -of_objects $loads] -filter "direction == output"]
-      set next_net [get_nets -of_objects $buffer_out]
-      set load_pins [get_pins -of_objects $next_net -filter "direction == input"]
-      insert_buffer -buffer_cell $cell -load_pins $load_pins -buffer_name ${port_name}_delay \
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $worst_end] -buffer_name ${port_name}_delay \
         -net_name ${port_name}_delay
       incr added
       if {$refresh ne ""} { {*}$refresh }

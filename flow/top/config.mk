@@ -109,15 +109,11 @@ export HOLD_SETUP_MARGIN = 30
 # The hold cell family is barred from every repair but hold repair (flow/top/level.mk).
 export HOLD_ONLY_CELLS = HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*
 # out_ready reaches the egress output stage through its port buffer and at most
-# three gates, and gets no hold cell: its cone is kept from hold repair, and a plain
-# buffer goes behind the port buffer only if its hold falls below 3 ps
-# (flow/common/hold_free.tcl; Specification, Top: egress and out_ready). Each buffer
-# gives about 9 ps of hold at FF and costs about 28 ps of setup at slow. At 5 ps a
-# second buffer went in, and flat timing at 909 ps then missed setup on
-# out_ready by 13.1 ps. Sign-off read this hold 0.8 ps above the route ECO's figure
-# (run record 019).
+# three gates, and gets no hold cell: its cone is kept from hold repair, and an
+# endpoint whose hold falls below 5 ps gets a plain buffer ahead of its data pin
+# (flow/common/hold_free.tcl; Specification, Top: egress and out_ready).
 export HOLD_FREE_INPUTS = out_ready
-export HOLD_FREE_MARGIN = 3
+export HOLD_FREE_MARGIN = 5
 export HOLD_FREE_BUFFER = BUFx2_ASAP7_75t_R
 
 # The routed top gets a setup and hold ECO on its extracted wires. The margins
