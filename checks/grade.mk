@@ -108,6 +108,7 @@ grade-coupling: $(GRADE_BUILD)/sdc_changes.txt
 	    $(STA_GRADE) checks/grade_paths/crosstalk.tcl > $(GRADE_BUILD)/crosstalk_$$run.log 2>&1 || failed=1; \
 	  grep -q '^crosstalk' $(GRADE_BUILD)/crosstalk_$$run.log || failed=1; \
 	  grep -a '^crosstalk\|^FAIL' $(GRADE_BUILD)/crosstalk_$$run.log; \
+	  checks/grade_paths/coupling_bound.sh $(GRADE_BUILD)/crosstalk_$$run.log || failed=1; \
 	done; \
 	test $$failed -eq 0
 include tools/grade_synth.mk
