@@ -183,7 +183,7 @@ signoff-grade-scripts: grade-sdc
 	$(MAKE) --no-print-directory LEVEL=tile place
 	$(MAKE) --no-print-directory LEVEL=top place
 	$(MAKE) --no-print-directory -k grade-targets-tile grade-targets-top grade-coupling $(GRADE_FLAT_RUNS) \
-	  gate-mbist GATE_MBIST_PLUSARGS=+clk_period_ps=$(GRADE_PERIOD)
+	  gate-mbist GATE_MBIST_PLUSARGS=+clk_period_ps=$(GRADE_PERIOD) measure-ir-grade
 
 # Committed tile pin order, from the synthesised netlist's ports
 .PHONY: pin-order

@@ -169,6 +169,11 @@ SIGNOFF_RUNS ?= build/signoff
 measure-ir:
 	@python3 checks/measures/ir_split.py $(SIGNOFF_RUNS)
 
+# The same split at the speed grade, after its sign-off runs
+.PHONY: measure-ir-grade
+measure-ir-grade: | $(FLAT_BUILD)
+	@python3 checks/measures/ir_split.py $(SIGNOFF_RUNS) _1g1
+
 # Cells of each level by origin with their area, the logic behind each register group,
 # and the paths that the hold buffers sit on
 CLASSES_TILE_NETLIST ?= build/tile/synth/cvu_tile.v

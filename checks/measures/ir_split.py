@@ -25,9 +25,12 @@ def level_drop(runs, name):
 
 def main():
     runs = Path(sys.argv[1] if len(sys.argv) > 1 else "build/signoff")
+    # The speed grade's configurations carry a suffix, such as _1g1
+    suffix = sys.argv[2] if len(sys.argv) > 2 else ""
     failed = False
     drops = {}
-    for name, share in SHARES.items():
+    for level, share in SHARES.items():
+        name = level + suffix
         drop, source = level_drop(runs, name)
         if drop is None:
             print(f"FAIL  IR drop {name}: {source}")
