@@ -283,9 +283,13 @@ tick boundary).
        to two carry-save rows, and stage 2 is one 32-bit add. The latency is
        unchanged, so the read request and the squares need no new register,
        delta is ready after 30 cycles and the first beat leaves after 65.
-     - placement timing of the grade's tile, both stages of all 12 multipliers
-       at +60 ps (planned), ``workload`` (products and sums against the
-       model), ``snapshot`` (first beat within 96 cycles)
+     - ``workload`` (products and sums against the model), ``snapshot``
+       (first beat within 96 cycles); run 020: no multiplier endpoint misses
+       setup at 909 ps in the placed tile (the only miss before repair is a
+       chain end at -7.8 ps), and sign-off of ``cvu_tile_1g1`` reads the
+       worst register-to-register path at +17.3 ps (the entry squarer). The
+       +60 ps target at placement was not measured stage by stage, and stays
+       open as such
    * - G2
      - The lead of the AXI tree was put at 75 ps at slow and 105 ps at FF
        from a delay chain that scales more weakly than the core tree, which
@@ -299,10 +303,11 @@ tick boundary).
        100 ps at FF. Crossings into ``axi_clk`` need +10 ps of hold at slow
        and at FF with no hold cell, and a short one gets a plain buffer or
        distance.
-     - post-tree timing of every crossing between ``clk`` and ``axi_clk``,
-       setup and hold at slow and FF with the lead at both corners, and a
-       count of hold cells on crossings into ``axi_clk``, which must be zero
-       (planned)
+     - run 020: the AXI tree leads the crossing registers by 209.3 ps at
+       slow and 134.6 ps at FF after the tree, no hold cell stands on a
+       crossing into ``axi_clk`` (``make measure-cell-classes``), and
+       sign-off of ``cvu_top`` and ``cvu_top_1g1`` times every crossing at
+       slow and FF
    * - G3
      - The FIFO head launches on the east branch at 509 ps into the output
        registers at about 440 ps. Its +80 ps target at placement leaves
@@ -311,8 +316,12 @@ tick boundary).
      - medium
      - Paths from the FIFO and its pointer into the output stage get a target
        of +150 ps at placement. The select is 19-way.
-     - post-tree and post-route timing of the grade's top at the output
-       registers, slow corner (planned)
+     - run 020: sign-off of ``cvu_top_1g1`` times the FIFO into the output
+       registers at slow and FF with the routed wires, and no such path is
+       among the failing or worst ones; the +150 ps target at placement was
+       not measured on its own. The east branch that this row assumed was
+       built three times and not kept (Specification, Top clock tree), so
+       the FIFO and the output stage hang on the stock tree
    * - G4
      - Counting the stages that the plan named gives about 913 new flops a
        tile, not 650, and 57.6% utilisation, against 54% in the requirements
@@ -345,9 +354,11 @@ tick boundary).
        another form: release 1.0 already forms the carry in stage 2, where its
        chain misses by 5.4 ps. The carry now comes from the ``d`` register in
        stage 3, beside the shift, and the dither steps with stage 3.
-     - placement timing of stages 2 to 4 at +80 ps (planned), ``workload``
-       (dither matched bit for bit), ``axi`` (case ``k_change``, back-to-back
-       ticks with ``CTRL.K`` changed during the first)
+     - ``workload`` (dither matched bit for bit), ``axi`` (case
+       ``k_change``, back-to-back ticks with ``CTRL.K`` changed during the
+       first); run 020: no endpoint of stages 2 to 4 misses setup in the
+       placed tile at 909 ps. The +80 ps target at placement was not measured
+       stage by stage, and stays open as such
    * - G6
      - Spacing the band's 262 chain wires took all 453 tracks, and the
        fallback of a shield between every pair needs 523, so neither left
@@ -356,10 +367,12 @@ tick boundary).
      - A track budget: 90 tracks kept free, 101 for free tracks or shields
        beside the nets that fail with coupling doubled, worst first. The
        fallback stays within the same 101 tracks.
-     - global route overflow of the grade's top (run record 018: 13 tracks,
-       open), ``make grade-coupling`` (run record 018: +15.0 ps of setup with
-       coupling doubled and +42.0 ps of hold without it through the tile
-       pins, so the repair covers no net and uses none of the tracks)
+     - global route overflow of the grade's top (run record 020: 49 tracks
+       in the strip over column 2, open after three attempts, see the
+       pending list), ``make grade-coupling`` (run record 020: +49.8 ps of
+       setup with coupling doubled and +23.0 ps of hold without it through
+       the tile pins, so the repair covers no net and uses none of the
+       tracks)
    * - G7
      - With ticks back to back, the cycle that resolves tick N's last carry is
        the one in which tick N+1's first term arrives. Resolved in the
@@ -494,10 +507,10 @@ and without ``-scene`` it stops with an error.
        together with ``func``. The collars' command registers are placed on
        the leaves that clock their memory's lane registers, or their inputs
        keep hold cells within the reserve.
-     - run 019: sign-off of ``cvu_tile_1g1`` reads every memory input's
-       hold at FF in ``mbist`` at +23.3 ps or more (worst ``u_cmem2``'s
-       ``waddr_in[5]`` from its collar's ``command_address[5]``), and
-       +21.0 ps in ``func``
+     - run 020: sign-off of ``cvu_tile_1g1`` reads every memory input's
+       hold at FF in ``mbist`` at +23.2 ps or more (worst ``u_cmem6``'s
+       ``waddr_in[3]`` from its collar's ``command_address[3]``), and
+       +20.9 ps in ``func``, with no hold cell on a memory input path
    * - M3
      - Some memories' drivers sit on other branches of the tree, so no single
        tap shares much of the tree with all of them. All of the x buffer's
@@ -524,8 +537,10 @@ and without ``-scene`` it stops with an error.
        memory buffer's tap (five clusters a tile, the lanes' two memories
        together), memories 26 to 37 ps before their registers at FF; one
        hold cell left on a memory input in the routed tile, on a net that
-       also reaches a register (pending), 838 hold cells in all against
-       1,167
+       also reaches a register, 838 hold cells in all against 1,167. Run
+       020: the nets into the memories are kept from hold repair and their
+       register branches get buffers of their own, no hold cell on a memory
+       input path, 793 hold cells in all
    * - M4
      - The plan says the memories move 40 to 50 ps earlier. That figure is
        the skew at slow after the derates, which stay. The clock itself
@@ -537,7 +552,8 @@ and without ``-scene`` it stops with an error.
      - low
      - The plan states 71 to 80 ps and the +63.5 ps floor, and the hold
        repair keeps its 30 ps setup margin on memory inputs.
-     - run 019: sign-off of ``cvu_tile_1g1`` at 0.909 ns reads the worst
-       setup into a memory input at SS at +253.6 ps in ``func``
-       (``u_cmem1``'s ``wmask_in[0]``) and +209.5 ps in ``mbist`` (from
-       its collar's ``command_mask_code[0]``)
+     - run 020: sign-off of ``cvu_tile_1g1`` at 0.909 ns reads the worst
+       setup into a memory input at SS at +253.7 ps in ``func``
+       (``u_cmem1``'s ``wmask_in[0]``) and +218.0 ps in ``mbist``
+       (``u_cmem7``'s ``wdata_in[28]`` from its collar's
+       ``command_address[0]``)

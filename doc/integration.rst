@@ -499,21 +499,21 @@ higher than the requirements' count and err on the safe side.
      - 0.43% (3.04 mV)
      - 0.43% (2.99 mV)
    * - ``cvu_top`` (1.0 GHz)
-     - 716.9 for the block, the eight tiles included
-     - 0.28% (1.92 mV)
-     - 0.29% (2.01 mV)
+     - 654.2 for the block, the eight tiles included
+     - 0.22% (1.52 mV)
+     - 0.25% (1.72 mV)
    * - ``cvu_top_1g1`` (1.1 GHz)
-     - 718.4 for the block, the eight tiles included
-     - 0.30% (2.08 mV)
-     - 0.30% (2.13 mV)
+     - 718.1 for the block, the eight tiles included
+     - 0.24% (1.66 mV)
+     - 0.27% (1.89 mV)
 
-The drops of the two levels add to 0.67% on ``VDD`` and 0.68% on ``VSS`` at
-1.0 GHz, and to 0.73% on both rails at 1.1 GHz, against 3%. The figures are
-from the sign-off runs of run record 019 and rest on the abstract memory
-models, so they are estimates. The hand-off carries them for each level in
+The drops of the two levels add to 0.61% on ``VDD`` and 0.64% on ``VSS`` at
+1.0 GHz, and to 0.67% and 0.70% at 1.1 GHz, against 3%. The figures are from
+the sign-off runs of run record 020 and rest on the abstract memory models,
+so they are estimates. The hand-off carries them for each level in
 ``*_ir_drop_estimate.csv``, one row a rail and configuration, with the worst
-instance and its location. Both top runs count each tile at 87.7 mW, its
-power at 909 ps, so the top's figures at 1.0 GHz err on the safe side.
+instance and its location. Each top run counts the tiles with the tile's own
+run at the same clock.
 
 The top's analysis takes each tile's current at the centre of every supply
 pin shape of the tile's abstract. The abstract therefore gives each M6 strap

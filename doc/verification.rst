@@ -383,6 +383,13 @@ of the grade's second layouts) catch 29 of 30 and 20 of 20 in the tile, with
 above. Mutant 32 of the earlier draw is not among this draw's mutants, so its
 verdict above still rests on reasoning alone.
 
+The draws of run record 020's sign-off runs, on the same RTL, give the same
+counts: 29 of 30 and 20 of 20 in the tile with 100% of lines and branches, and
+28 of 30 and 19 of 20 at the top with 99.8% of lines and branches. The tile's
+survivor is mutant 14, bit 2 of lane 1's stage 0 word inverted, which is
+mutant 11 above under a new number (``make check-lane-swap``), and the top's
+are 7, 31 and 108 as before.
+
 Mutants 14 and 16 change the rounding carry of the dithered update for
 ``k`` of 8 to 15 (14) and of 14 and 15 (16). The ``k15`` case selected both,
 but its delta clamps to 1.0 on every tick, so its snapshot shows only

@@ -211,3 +211,13 @@ files rest on their typical-only abstract models and are estimates.
      - 0 (router); sign-off DRC passed at both levels
      - tile 3,421.1, top 5,228.5
      - `019 <019-grade-memory-clusters.rst>`_
+   * - 020
+     - both
+     - review findings of run 019 at their causes (route ECO hold padding, tile budget views, memory input nets, east-margin scan order, the top's tile power); release layouts, first step of the release from a clean checkout
+     - tile +96.4 at 1.0 GHz and +5.4 at 909 ps, top +141.7 and +50.7; flat at 909 ps +2.1
+     - 0
+     - tile +7.2, top +3.9
+     - tile 0, top 49 (global route)
+     - 0 (router); sign-off DRC passed at both levels
+     - tile 3,419.3, top 5,215.0
+     - `020 <020-grade-release-layouts.rst>`_
