@@ -359,6 +359,9 @@ and reports an event when the two differ. A level must stay for at least two
    * - core in reset
      - core
      - level
+   * - snapshot in progress, March run active
+     - core
+     - level
    * - AXI in reset
      - AXI
      - level
@@ -367,7 +370,14 @@ and reports an event when the two differ. A level must stay for at least two
 the slave changes its request toggle and cleared by the event of the matching
 done toggle, so there is no window in which a busy level from the core has
 not arrived yet. A core reset also clears them, and sets ``SNAP_ABORT`` if a
-snapshot was busy. The fail flags are stable when the March done toggle
+snapshot was busy. While the AXI domain is in reset, each flag is loaded
+instead from the core's level for its work: a snapshot is in progress from its
+request until its ``out_last`` beat is taken, and a March run from its start
+until its end. So a snapshot or run that goes on through an AXI reset keeps
+its flag, a second command is refused, and a core reset that cuts the
+snapshot still sets ``SNAP_ABORT``. A done toggle that changes during the AXI
+reset is no event, so a flag loaded from a level also clears when that level
+falls. The fail flags are stable when the March done toggle
 changes, so the copy into the AXI registers is a timed capture of steady
 levels.
 

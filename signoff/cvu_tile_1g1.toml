@@ -59,4 +59,4 @@ load_ff = 4.0
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]
-reason = "the tile has no logic that test mode changes: its reset comes synchronised from the top, which bypasses its own synchronisers in test mode, and it has no clock gates"
+reason = "test_mode drives no logic in the tile: its reset is the top's synchronised reset, which scan controls through the synchronisers' own scan flops, and the tile has no clock gates"

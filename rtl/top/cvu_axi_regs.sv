@@ -2,7 +2,8 @@
 // registered, so a write is taken one cycle after both address and data are
 // valid, and a read one cycle after its address. Commands and completions
 // cross to and from the core as toggles, which both sides ignore while either
-// domain is in reset, and core values are read as levels.
+// domain is in reset, and core values are read as levels. The busy flags are
+// loaded from the core's levels while the AXI side is in reset.
 module cvu_axi_regs
   import cvu_pkg::*;
 (
@@ -37,6 +38,8 @@ module cvu_axi_regs
   input  logic [DeltaBits-1:0]     delta,
   input  logic [EntryBits-1:0]     mu,
   input  logic [AllMacros-1:0]     mbist_flags,
+  input  logic                     snapshot_in_progress,
+  input  logic                     mbist_in_progress,
 
   // Toggles
   input  logic                     frame_error_toggle,
@@ -94,7 +97,9 @@ module cvu_axi_regs
   logic                   frame_error;
   logic                   snapshot_abort;
   logic                   snapshot_busy;
+  logic                   snapshot_carried;
   logic                   mbist_busy;
+  logic                   mbist_carried;
   logic                   mbist_done;
   logic [AllMacros-1:0]   fail_copy;
   logic [31:0]            status_value;
@@ -195,10 +200,14 @@ module cvu_axi_regs
   end
 
   // Snapshot bookkeeping. A core reset while a snapshot is owed aborts it.
+  // During an AXI reset the busy flag follows the core's level, since the
+  // done toggle is ignored then. A flag carried out of the reset clears
+  // when that level falls.
   always_ff @(posedge axi_clk) begin
     if (!axi_reset_n) begin
       snapshot_request_toggle <= 1'b0;
-      snapshot_busy <= 1'b0;
+      snapshot_busy <= snapshot_in_progress && !core_in_reset;
+      snapshot_carried <= snapshot_in_progress && !core_in_reset;
       snapshot_abort <= 1'b0;
       frame_error <= 1'b0;
     end else begin
@@ -207,8 +216,11 @@ module cvu_axi_regs
       end
       if (snapshot_command) begin
         snapshot_busy <= 1'b1;
-      end else if (snapshot_done_event || core_in_reset) begin
+      end else if (snapshot_done_event || core_in_reset || (snapshot_carried && !snapshot_in_progress)) begin
         snapshot_busy <= 1'b0;
+      end
+      if (core_in_reset || !snapshot_in_progress) begin
+        snapshot_carried <= 1'b0;
       end
       if (snapshot_busy && core_in_reset) begin
         snapshot_abort <= 1'b1;
@@ -223,11 +235,13 @@ module cvu_axi_regs
     end
   end
 
-  // March run bookkeeping. The fail copies survive a core reset.
+  // March run bookkeeping. The fail copies survive a core reset. The busy
+  // flag is carried through an AXI reset like the snapshot's.
   always_ff @(posedge axi_clk) begin
     if (!axi_reset_n) begin
       mbist_start_toggle <= 1'b0;
-      mbist_busy <= 1'b0;
+      mbist_busy <= mbist_in_progress && !core_in_reset;
+      mbist_carried <= mbist_in_progress && !core_in_reset;
       mbist_done <= 1'b0;
       fail_copy <= '0;
     end else begin
@@ -240,8 +254,11 @@ module cvu_axi_regs
         mbist_busy <= 1'b0;
         mbist_done <= 1'b1;
         fail_copy <= mbist_flags;
-      end else if (core_in_reset) begin
+      end else if (core_in_reset || (mbist_carried && !mbist_in_progress)) begin
         mbist_busy <= 1'b0;
+      end
+      if (core_in_reset || !mbist_in_progress) begin
+        mbist_carried <= 1'b0;
       end
     end
   end

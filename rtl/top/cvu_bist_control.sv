@@ -11,6 +11,7 @@ module cvu_bist_control
   input  logic                  start_toggle,
   output logic                  end_toggle,
   output logic [AllMacros-1:0]  flags,
+  output logic                  run_active,
 
   // Tiles, through the column registers
   output logic                  start,
@@ -20,7 +21,6 @@ module cvu_bist_control
 
   logic start_seen;
   logic start_request;
-  logic run_active;
   logic all_done;
   logic all_done_previous;
   logic run_end;

@@ -19,6 +19,7 @@ module cvu_egress
   input  logic                  delta_ready,
   output logic                  snapshot_reads_done,
   output logic                  snapshot_done_toggle,
+  output logic                  snapshot_streaming,
 
   // Scaling constants
   input  logic [DeltaBits-1:0]  factor,
@@ -88,6 +89,19 @@ module cvu_egress
   logic                         read_select;
   logic                         out_full;
   logic                         take;
+  logic                         snapshot_begin_toggle;
+
+  // A snapshot streams from its start until its out_last beat is taken. The
+  // level compares two toggles, so that out_ready drives no extra flop.
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      snapshot_begin_toggle <= 1'b0;
+    end else if (snapshot_begin) begin
+      snapshot_begin_toggle <= !snapshot_begin_toggle;
+    end
+  end
+
+  assign snapshot_streaming = (snapshot_begin_toggle != snapshot_done_toggle);
 
   // Request generator
   assign issue = generating && delta_ready && credits_left;

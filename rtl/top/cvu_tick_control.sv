@@ -35,6 +35,7 @@ module cvu_tick_control
 
   // Snapshot
   output logic                  snapshot_begin,
+  output logic                  snapshot_pending,
   output logic                  delta_ready,
   input  logic                  snapshot_reads_done
 );
@@ -56,7 +57,6 @@ module cvu_tick_control
   logic                         clear_busy;
   logic                         snapshot_request_seen;
   logic                         snapshot_request;
-  logic                         snapshot_pending;
   logic                         snapshot_start;
   logic                         snapshot_active;
   logic                         sweep_start;

@@ -84,6 +84,9 @@ module cvu_top
   logic                           delta_ready;
   logic                           snapshot_reads_done;
   logic                           snapshot_done_toggle;
+  logic                           snapshot_pending;
+  logic                           snapshot_streaming;
+  logic                           snapshot_in_progress;
 
   // Snapshot requests
   logic                           request_valid_west;
@@ -136,6 +139,7 @@ module cvu_top
   logic [Tiles-1:0]               mbist_done_vector;
   logic                           mbist_start_toggle;
   logic                           mbist_end_toggle;
+  logic                           mbist_run_active;
   logic [AllMacros-1:0]           mbist_flags;
 
   // Tile resets
@@ -192,6 +196,7 @@ module cvu_top
     .divide_done             (divide_done),
     .divide_k                (divide_k),
     .snapshot_begin          (snapshot_begin),
+    .snapshot_pending        (snapshot_pending),
     .delta_ready             (delta_ready),
     .snapshot_reads_done     (snapshot_reads_done)
   );
@@ -235,6 +240,7 @@ module cvu_top
     .delta_ready          (delta_ready),
     .snapshot_reads_done  (snapshot_reads_done),
     .snapshot_done_toggle (snapshot_done_toggle),
+    .snapshot_streaming   (snapshot_streaming),
     .factor               (factor),
     .diagonal_term        (diagonal_term),
     .request_valid        (request_valid_west),
@@ -265,12 +271,15 @@ module cvu_top
     .start_toggle  (mbist_start_toggle),
     .end_toggle    (mbist_end_toggle),
     .flags         (mbist_flags),
+    .run_active    (mbist_run_active),
     .start         (mbist_start),
     .tile_done     (mbist_done_vector),
     .tile_fail     (column_mbist_fail)
   );
 
   // AXI4-Lite registers
+  assign snapshot_in_progress = snapshot_pending || snapshot_streaming;
+
   cvu_axi_regs u_axi_regs (
     .axi_clk                 (axi_clk),
     .axi_reset_n             (axi_reset_n),
@@ -297,6 +306,8 @@ module cvu_top
     .delta                   (delta),
     .mu                      (mu),
     .mbist_flags             (mbist_flags),
+    .snapshot_in_progress    (snapshot_in_progress),
+    .mbist_in_progress       (mbist_run_active),
     .frame_error_toggle      (frame_error_toggle),
     .snapshot_done_toggle    (snapshot_done_toggle),
     .mbist_end_toggle        (mbist_end_toggle),
