@@ -45,9 +45,9 @@ too. A core reset:
 - drops a partial tick, empties both x buffer banks and discards ingress
   beats after the reset up to and including the first beat with ``in_last``;
 - ends a snapshot in progress without ``out_last`` and drops a requested one,
-  and in both cases sets ``STATUS.SNAP_ABORT`` (a core reset that begins
-  within two cycles after the ``out_last`` beat was taken may set it too,
-  because the completion has not yet reached the AXI side);
+  and in both cases sets ``STATUS.SNAP_ABORT`` (a core reset whose ``rst_n``
+  falls in the four cycles before the ``out_last`` beat is taken may let that
+  beat leave and still set it);
 - sets delta and mu to 0 and ``TICK_COUNT`` to 0, and re-seeds the dither
   generators;
 - stops a March run, clears the tiles' fail flags and ``mbist_done``;
@@ -61,7 +61,8 @@ The AXI registers (``CTRL``, the sticky ``STATUS`` bits and the
 While the AXI domain is in reset, ``s_axi_awready``, ``s_axi_wready``,
 ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low. An AXI
 reset returns every AXI register to its reset value and abandons an access
-in flight. The core domain goes on: a sweep or snapshot in progress
+in flight. A write accepted after ``axi_rst_n`` falls may or may not take
+effect. The core domain goes on: a sweep or snapshot in progress
 completes, and the next sweep samples ``CTRL.K`` at its reset value.
 
 No reset creates an event in the other domain. A request or completion that
@@ -102,13 +103,18 @@ both x buffer banks are in use (one swept and one full), while
 
 Framing:
 
-- After a core reset, beats are accepted and discarded up to and including
-  the first beat with ``in_last``.
+- After a core reset, beats are accepted and discarded, without setting
+  ``STATUS.FRAME_ERR``, up to and including the first beat with ``in_last``.
 - A tick whose ``in_last`` comes before its 16th beat is discarded at that
   beat. A tick without ``in_last`` on its 16th beat is discarded, and beats
   are discarded up to and including the next ``in_last``. Both set
   ``STATUS.FRAME_ERR``.
 - A discarded tick changes no result.
+
+A tick's sweep lasts 512 cycles. It starts at most 40 cycles after the tick's
+last beat is accepted, or, when the block is busy then, at most 4 cycles after
+the sweep or memory clear ahead of it ends, or at most 64 cycles after the
+``out_last`` beat of a snapshot that held it back is taken.
 
 With ``in_valid`` high all the time and ``out_ready`` high, a tick is taken
 every 512 cycles (``Lanes = 4``), so ``FIGURE tick_cycles`` is 512 and must
@@ -156,12 +162,13 @@ entry is 0.
 A snapshot is requested by ``COMMAND.SNAPSHOT``. It starts when no sweep is
 in progress, and a sweep in progress completes first. If a sweep and a
 snapshot could both start in the same cycle, the snapshot starts first.
-Sweeps wait until the snapshot has ended, while ingress goes on filling the
-free bank. The first beat leaves at most 96 cycles after the end of the
-sweep in progress, or after the request if no sweep was in progress. A
-snapshot requested after a core reset, before the memory clear has ended,
-starts after the clear, and its first beat leaves at most 96 cycles after the
-clear ends.
+Sweeps wait until the snapshot has read its last entry from the tiles, when
+at most 21 of its beats are left to be taken, while ingress goes on filling
+the free bank. The first beat leaves at most 96 cycles after the
+``COMMAND`` write is accepted or, if a sweep is in progress then or starts in
+the 10 cycles after, at most 96 cycles after that sweep ends. A snapshot requested after a core
+reset, before the memory clear has ended, starts after the clear, and its
+first beat leaves at most 96 cycles after the clear ends.
 
 Update and sums
 ---------------
@@ -239,8 +246,10 @@ All are in the ``axi_clk`` domain. The slave takes one write and one read at
 a time. It accepts a write when both ``s_axi_awvalid`` and ``s_axi_wvalid``
 are high, with ``s_axi_awready`` and ``s_axi_wready`` high together for one
 cycle. The master must not wait for ``s_axi_awready`` before it raises
-``s_axi_wvalid``. A write and a read accepted in the same cycle are
-independent, and the read returns the value from before the write. Address
+``s_axi_wvalid``. Once the response to the access before has been taken, the
+slave accepts every access within 100 ``axi_clk`` cycles and answers it
+within 100 cycles after that. A write and a read accepted in the same cycle
+are independent, and the read returns the value from before the write. Address
 bits 1 and 0 are ignored. A write changes only the bytes whose ``s_axi_wstrb``
 bit is set.
 
@@ -264,28 +273,36 @@ Responses are ``OKAY`` (0) or ``SLVERR`` (2). A write answered with
      - ``CTRL``
      - RW
      - 0x0000_0006
-     - [3:0] ``K``, the decay shift ``k``. Other bits read 0.
+     - [3:0] ``K``, the decay shift ``k``. Other bits read 0. A write
+       reaches the core at most 10 ``clk`` cycles after it is accepted, so a
+       sweep that starts 10 or more cycles later uses the new ``K``.
    * - 0x008
      - ``COMMAND``
      - WO
      - 
      - [0] ``SNAPSHOT``: request one snapshot. [1] ``MBIST_START``: start a
-       March run. Reads 0.
+       March run. Bits 31:2 are ignored. Reads 0. A write reaches the core
+       at most 10 ``clk`` cycles after it is accepted.
    * - 0x00C
      - ``STATUS``
      - RO, W1C
      - 0
-     - [0] ``FRAME_ERR``, sticky, write 1 to clear. [1] ``SNAP_ABORT``,
-       sticky, write 1 to clear. [2] ``SNAP_BUSY``: a snapshot is requested
-       or streaming. [3] ``MBIST_BUSY``: a run is in progress. [4]
-       ``MBIST_DONE``: a run has ended since the last start. [5]
+     - [0] ``FRAME_ERR``, sticky, write 1 to clear, set at most 16 ``clk``
+       cycles after the beat that makes the error is accepted. [1]
+       ``SNAP_ABORT``, sticky, write 1 to clear. [2] ``SNAP_BUSY``: a
+       snapshot is requested or streaming. It falls at most 16 ``clk`` cycles
+       after the ``out_last`` beat is taken. [3] ``MBIST_BUSY``: a run is in
+       progress. [4] ``MBIST_DONE``: the flags of a finished run have been
+       copied since the last start. [5]
        ``MBIST_FAIL``: any of the 72 copied flags. [6] ``CORE_RESET``: the
        core domain is in reset.
    * - 0x010
      - ``TICK_COUNT``
      - RO, core
      - 0
-     - Completed ticks since the core reset, modulo 2^32.
+     - Completed ticks since the core reset, modulo 2^32. A tick is
+       completed, in this register and in ``DELTA`` and ``MU``, at most 96
+       ``clk`` cycles after its sweep ends.
    * - 0x014
      - ``DELTA``
      - RO, core
@@ -337,7 +354,10 @@ Access outcomes:
      - ``SLVERR``, no effect.
    * - ``COMMAND`` with both bits set
      - ``SLVERR``, no effect.
-   * - ``COMMAND`` whose byte 0 strobe is clear
+   * - ``COMMAND`` with neither bit set
+     - ``OKAY``, no effect.
+   * - ``COMMAND`` whose byte 0 strobe is clear, whatever its data and the
+       block's state
      - ``OKAY``, no effect.
    * - A write to ``STATUS``
      - ``OKAY``. Bits 0 and 1 written as 1 (with their strobe) are cleared.
@@ -407,7 +427,9 @@ when ``STATUS.MBIST_DONE`` rises and the 72 flags are copied into
 copies and ``MBIST_DONE`` are kept through the core reset that returns the
 block to ``func``. A new start clears them. A core reset during a run ends
 it with ``MBIST_DONE`` low and the copies unchanged. An AXI reset clears the
-copies and ``MBIST_DONE`` but does not stop a run in progress. ``SNAP_BUSY``
+copies and ``MBIST_DONE`` but does not stop a run in progress. A run that ends
+while the AXI domain is in reset leaves ``MBIST_DONE`` low and the copies 0.
+``SNAP_BUSY``
 and ``MBIST_BUSY`` also follow a snapshot or run that was started before an
 AXI reset, until it ends.
 
@@ -437,14 +459,16 @@ register. All pins are in the ``clk`` domain.
        tile keeps its own 16 returns. ``bc_last`` with word 31 completes the
        bank. ``bc_last`` with an earlier word abandons the partial tick: the
        tile drops the words so far and goes on filling the same bank from
-       word 0.
+       word 0. A bank takes words again once its sweep's ``sum_valid`` has
+       been sent.
    * - ``ctl_sweep``, ``ctl_clear``, ``ctl_k[3:0]``
      - in
      - ``ctl_sweep``: one-cycle start of a sweep with its ``k``, over the
        oldest filled bank that has not been swept. Banks are swept in the
        order they were filled, starting with bank 0 after a reset.
        ``ctl_clear``: one-cycle start of the clear of the covariance
-       memories (128 cycles).
+       memories (128 cycles). ``ctl_sweep`` and ``snap_req`` may follow it
+       after 136 cycles at the earliest.
    * - ``snap_req``, ``snap_row[3:0]``, ``snap_col[4:0]``
      - in
      - Read of local row ``snap_row``, columns ``4*snap_col`` to

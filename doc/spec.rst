@@ -86,25 +86,27 @@ needs its x_i.
 Sweeps and lanes
 ~~~~~~~~~~~~~~~~
 
-When a bank is full and no sweep or snapshot is running, the top raises
-``ctl_sweep`` with ``k`` in all tiles in the same cycle. A tile has four
-lanes. Lane ``l`` handles the columns with ``j mod 4 = l`` and owns two
-covariance memories, ``u_cmem(2l)`` and ``u_cmem(2l+1)``. In each cycle the
-four lanes work on one row ``i`` and the four neighbouring columns ``4c`` to
-``4c+3``. Those four returns are exactly x buffer word ``c``, so a single
-read gives every lane its x_j, and x_i comes from the registers. A sweep
-walks the 16 rows in ascending order and the 32 column groups of each row in
-ascending order, which is 512 cycles with no bubble between rows or between
-back-to-back ticks.
+When a bank is full and the tiles are not busy with a sweep, the clear or a
+snapshot's reads, the top raises ``ctl_sweep`` with ``k`` in all tiles in the
+same cycle. A tile has four lanes. Lane ``l`` handles the columns with
+``j mod 4 = l`` and owns two covariance memories, ``u_cmem(2l)`` and
+``u_cmem(2l+1)``. In each cycle the four lanes work on one row ``i`` and the
+four neighbouring columns ``4c`` to ``4c+3``. Those four returns are exactly
+x buffer word ``c``, so a single read gives every lane its x_j, and x_i comes
+from the registers. A sweep walks the 16 rows in ascending order and the 32
+column groups of each row in ascending order, which is 512 cycles with no
+bubble between rows or between back-to-back ticks.
 
 Within a lane, entry ``(i, 4c + l)`` lives in memory ``u_cmem(2l + c[2])``
 at word ``{i_local, c[4:3], c[1]}``, in the upper half when ``c[0]`` is set.
 The two entries of a word are read in consecutive cycles and written in
 consecutive cycles with complementary half masks, so they never overwrite
 each other. The mapping also keeps a word from being read in the cycle it is
-written, which the memories answer with unknown data. The entry read four
-cycles after a given one, when that one is written, is always in the lane's
-other memory.
+written, which the memories answer with unknown data. An entry is written
+five cycles after it is read (Read-modify-write loop), and the entry read in
+that cycle is five column groups further on, possibly in the next row. Two
+entries share a word only when their groups differ in bit 0 alone, and the
+words of two rows differ in ``i_local``, so the two are never in one word.
 
 Update
 ~~~~~~
@@ -119,7 +121,7 @@ Every entry is updated once per tick:
 This is ``(1 - 2^-k) C + 2^-k p`` with the division rounded by a dither
 ``r``, a random number of ``k`` bits. Because ``r`` is below ``2^k``, adding
 it changes the shifted value by at most one, and only the carry out of
-``d[k-1:0] + r`` has to reach the adder of stage 3. ``k`` is sampled from
+``d[k-1:0] + r`` has to reach the adder of stage 4. ``k`` is sampled from
 ``CTRL.K`` when the sweep starts, so a write to ``CTRL`` never splits a
 tick.
 
@@ -146,9 +148,10 @@ Read-modify-write loop
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The requirements allow six cycles from read address to the write of the same
-entry, since a snapshot follows a sweep with no longer drain. We use five and
-keep the sixth in reserve for the channel wiring. The x buffer read and the
-16 x 16 multiply run ahead of the loop, so ``p`` meets ``C`` in stage 2.
+entry, since a snapshot follows a sweep with no longer drain. The loop takes
+all six, so the shift and the add each have a stage of their own. The x
+buffer read and the 16 x 16 multiply run ahead of the loop, so ``p`` meets
+``C`` in stage 2.
 
 .. list-table::
    :header-rows: 1
@@ -170,10 +173,14 @@ keep the sixth in reserve for the channel wiring. The x buffer read and the
      - ``d`` register
      - below the memory row
    * - 3
-     - ``C + (d >>> k)`` with the dither carry
-     - write data register
+     - ``d >>> k``, 33 bits, and the dither carry
+     - shifted register, carry flop
      - below the memory row
    * - 4
+     - ``C + (d >>> k)`` with the carry
+     - write data register
+     - lane channel
+   * - 5
      - write data, address and half mask through the collar mux
      - memory write port
      - lane channel
@@ -190,7 +197,7 @@ tree after the common point costs about 10 ps more. So a stage has about
    * - Stage
      - Fixed cost
      - Left for logic and wire (planned)
-   * - 0, 4
+   * - 0, 5
      - memory setup 50 ps, counted as 55 ps
      - about 860 ps for flop, collar mux, hold buffer and wire
    * - 1
@@ -201,7 +208,10 @@ tree after the common point costs about 10 ps more. So a stage has about
      - about 910 ps for a 33-bit subtract and up to 35 um of wire
    * - 3
      - none
-     - about 910 ps for a 4-bit shift over 33 bits and a 32-bit add
+     - about 910 ps for a 4-bit shift over 33 bits and the dither carry
+   * - 4
+     - none
+     - about 910 ps for a 32-bit add and the wire into the lane channel
 
 Setup is not the problem in this loop. Hold into the memories is, and the
 floorplan is built around it. Every memory input asks for 50 ps of hold in
@@ -259,7 +269,10 @@ Snapshot
 
 A snapshot is requested with ``COMMAND.SNAPSHOT``. It starts after the sweep
 in progress, so it always shows one tick's ``C`` with that tick's delta and
-mu. Sweeps wait until it ends while ingress goes on filling the free bank.
+mu. Sweeps wait until its last read has returned from the tiles, while
+ingress goes on filling the free bank. The tick control releases them on the
+egress's reads-done. The beats still in the FIFO and the output registers
+have been read by then, so the next sweep cannot change them.
 The top reads four entries a cycle in row-major order from the tile that owns
 the row, and four scalers at the east end send
 
@@ -445,7 +458,7 @@ is 2,412 sites by 319 rows (130.248 x 86.13 um) and the die 132.408 x
        four pairs take ``4 x (2 x 8.36 + 12) = 114.9`` um, and the remaining
        15 um go between and beside the pairs.
    * - Lane channels
-     - collar muxes, stage 0 and stage 4 registers, read registers and hold
+     - collar muxes, stage 0 and stage 5 registers, read registers and hold
        buffers only. With a 2 um keep-out along each memory, a channel has
        ``8 x 33.6 = 269`` um2 of rows.
    * - Loop stages 2 and 3
@@ -749,7 +762,7 @@ Budgets to watch
      - Plan
      - At risk from
    * - Lane loop
-     - 5 of 6 stages, about 860 ps free in stages 0 and 4
+     - 6 of 6 stages, about 860 ps free in stages 0 and 5
      - collar mux and wire in the lane channel
    * - Memory hold
      - 63 ps needed (50 ps in Liberty counted as 55, plus 8 ps
@@ -968,52 +981,16 @@ compares every one of the 65,536 values with x * x and with
 Tile: read-modify-write loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The loop takes its sixth stage, which release 1.0 held in reserve. Stage 3
-misses by 51.6 ps because it holds both the 4-bit shift of ``d`` (about
-450 ps) and the 32-bit add (about 350 ps) and ends in the lane channel.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Stage
-     - Work
-     - Ends in
-     - Placed in
-   * - 0
-     - read address and enable through the collar mux
-     - memory read port
-     - lane channel
-   * - 1
-     - memory read, half select
-     - read register
-     - lane channel
-   * - 2
-     - ``d = p - C``, 33 bits
-     - ``d`` register
-     - below the memory row
-   * - 3
-     - ``d >>> k``, 33 bits, and the dither carry
-     - shifted register, carry flop
-     - below the memory row
-   * - 4
-     - ``C + (d >>> k)`` with the carry
-     - write data register
-     - lane channel
-   * - 5
-     - write data, address and half mask through the collar mux
-     - memory write port
-     - lane channel
-
-An entry is read in cycle ``t`` and written in cycle ``t + 5``. Two entries
-share a word only when their column groups differ in bit 0 alone, and they are
-read in consecutive cycles. The entry read in cycle ``t + 5`` is five groups
-further on, in another word, or in the next row, whose word differs in
-``i_local``, so a word is still never read in the cycle that it is written.
-Its two halves are still written in consecutive cycles with complementary
-masks. A clear writes outside sweeps, and the March engine has its own path
-through the collars, so neither is affected. The new stage's valid bit is
-reset like the others, and its data flops, like those of the other stages,
-need none, because the valid bits gate every write.
+The loop takes its sixth stage, which release 1.0 held in reserve. Release
+1.0's stage 3 misses by 51.6 ps because it holds both the 4-bit shift of ``d``
+(about 450 ps) and the 32-bit add (about 350 ps) and ends in the lane channel.
+The grade gives the shift and the add a stage each (stages 3 and 4 in
+Read-modify-write loop), and the mapping of entries to words keeps a word from
+being read in the cycle that it is written (Sweeps and lanes). A clear writes
+outside sweeps, and the March engine has its own path through the collars, so
+neither is affected. The new stage's valid bit is reset like the others, and
+its data flops, like those of the other stages, need none, because the valid
+bits gate every write.
 
 The dither carry moves from stage 2 to stage 3. Release 1.0 forms it in stage 2
 from ``p`` and ``C``, beside the subtract, through a 16-bit three-input add
@@ -1259,9 +1236,10 @@ At the top these are built as follows. Port buffers are BUFx2, and the
 hold cell family (HB1xp67 to HB4xp67) is barred from every repair except
 hold repair, which the resizer would otherwise use to shrink port buffers.
 During hold repair the port buffers and the cone of ``out_ready`` are kept
-from it, and a plain buffer goes behind the ``out_ready`` port buffer while
-its hold at FF is below 5 ps (one buffer on run record 018's top, which then
-reads +16.6 ps of hold at FF at sign-off).
+from it. While the hold of ``out_ready``'s endpoints at FF is then below
+5 ps, the endpoint that is shortest of hold gets a plain buffer (BUFx2) ahead
+of its data pin, one at a time and at most four, so that the other endpoints
+keep their setup slack.
 
 The route ECO repairs hold only at the ends that miss its margin. The layout
 tool's hold repair by default also pads ends that already meet the margin, and
