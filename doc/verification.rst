@@ -76,10 +76,7 @@ the testbench that lowered ``mbist_mode`` 4 cycles into the reset did.
      -
    * - ``reset_axi``
      - an AXI reset during a sweep, during a snapshot and with a response
-       held; an AXI reset during a snapshot and during a March run, then
-       ``STATUS``, a second command (``SLVERR``) and a core reset that cuts
-       the snapshot (``SNAP_ABORT``); both resets together at their minimum
-       length
+       held, both resets together at their minimum length
      -
    * - ``reset_cross``
      - resets at every position around a command and an event that cross

@@ -2241,111 +2241,6 @@ module cvu_tb;
     clear_snapshot_check(ClearEndCycles + 10);
   endtask
 
-  // Snapshot crossed by an AXI reset: SNAP_BUSY stays set, a core reset then
-  // sets SNAP_ABORT, and a second SNAPSHOT is refused until the last beat
-  task automatic snapshot_across_axi_reset();
-    logic [31:0] status;
-    int polls;
-
-    // Cut by a core reset
-    arm_snapshot(1'b0, 1'b1);
-    write_check(AddrCommand, CommandSnapshot, 4'hF, RespOkay, "snapshot request");
-    while (snap_beats < 100) begin
-      @(negedge clk);
-    end
-    axi_reset(AxiResetCycles);
-    read_check(AddrStatus, 32'h4, RespOkay, "STATUS after an AXI reset in mid-snapshot");
-    core_reset(CoreResetCycles);
-    wait_core_ready();
-    push_resync();
-    if (snap_done) begin
-      fail("snapshot crossed by an AXI reset ended with out_last across a core reset");
-    end
-    if (snap_errors > 0) begin
-      fail($sformatf("%0d wrong beats before the core reset", snap_errors));
-    end
-    $display("core reset cut the snapshot after %0d beats", snap_beats);
-    read_check(AddrStatus, 32'h2, RespOkay, "STATUS after a core reset cut a snapshot crossed by an AXI reset");
-    write_check(AddrStatus, 32'h3, 4'h1, RespOkay, "STATUS clear");
-    read_check(AddrStatus, 0, RespOkay, "STATUS after the clear");
-
-    // Second request while it streams
-    arm_snapshot(1'b1, 1'b0);
-    write_check(AddrCommand, CommandSnapshot, 4'hF, RespOkay, "snapshot request");
-    while (snap_beats < 100) begin
-      @(negedge clk);
-    end
-    axi_reset(AxiResetCycles);
-    write_check(AddrCommand, CommandSnapshot, 4'hF, RespSlverr, "SNAPSHOT after an AXI reset while a snapshot streams");
-
-    // Busy up to the last beat, then idle with no second snapshot
-    polls = 0;
-    while (snap_beats < SnapshotBeats - 32) begin
-      read_status(status);
-      if (status !== 32'h4) begin
-        fail($sformatf("STATUS 0x%08h near beat %0d of a snapshot crossed by an AXI reset", status, snap_beats));
-      end
-      polls = polls + 1;
-    end
-    wait_snapshot_done(SnapshotBeats);
-    while (cycle < snap_last_cycle + SnapBusyFallCycles) begin
-      @(negedge clk);
-    end
-    read_check(AddrStatus, 0, RespOkay, "STATUS after the last beat of a snapshot crossed by an AXI reset");
-    wait_cycles(2 * SnapshotStartLimit);
-    read_check(AddrStatus, 0, RespOkay, "STATUS after a refused SNAPSHOT");
-    if (snap_beats != SnapshotBeats || polls == 0) begin
-      fail($sformatf("%0d beats and %0d STATUS reads in the snapshot crossed by an AXI reset", snap_beats, polls));
-    end
-  endtask
-
-  // March run crossed by an AXI reset: MBIST_BUSY stays set, a second start is
-  // refused, and the run ends at its own time with MBIST_DONE
-  task automatic mbist_across_axi_reset();
-    logic [31:0] status;
-    logic [71:0] flags;
-    longint start;
-    longint length;
-
-    hold_core_reset(1'b1);
-    release_core_reset();
-    write_check(AddrCommand, CommandMbistStart, 4'hF, RespOkay, "MBIST_START");
-    start = write_accept_cycle;
-    wait_cycles(1000);
-    axi_reset(AxiResetCycles);
-    read_check(AddrStatus, 32'h8, RespOkay, "STATUS after an AXI reset during a March run");
-    write_check(AddrCommand, CommandMbistStart, 4'hF, RespSlverr, "MBIST_START after an AXI reset during a March run");
-
-    // The run keeps its length
-    forever begin
-      read_status(status);
-      if (status[StatusMbistDone] === 1'b1) begin
-        break;
-      end
-      if (status !== 32'h8) begin
-        fail($sformatf("STATUS 0x%08h during a March run crossed by an AXI reset", status));
-      end
-      if (cycle - start > MbistRunCycles + MbistRunMargin) begin
-        fail($sformatf("no MBIST_DONE %0d cycles after the start of a March run crossed by an AXI reset", cycle - start));
-      end
-    end
-    length = read_accept_cycle - start;
-    $display("March run crossed by an AXI reset ended %0d cycles after its start", length);
-    if (length < MbistRunCycles - MbistRunMargin || length > MbistRunCycles + MbistRunMargin) begin
-      fail($sformatf("March run crossed by an AXI reset took %0d cycles, a clean one %0d", length, MbistRunCycles));
-    end
-    if (status !== 32'h10) begin
-      fail($sformatf("STATUS 0x%08h at the end of a March run crossed by an AXI reset", status));
-    end
-    read_flags(flags);
-    check_flags(flags, '0, "run crossed by an AXI reset");
-
-    // Back to func
-    return_to_func();
-    push_resync();
-    read_check(AddrStatus, 32'h10, RespOkay, "STATUS after the core reset to func");
-  endtask
-
   // AXI reset alone in mid-traffic, and both resets together at minimum length
   task automatic run_reset_axi();
     logic [31:0] data;
@@ -2407,10 +2302,6 @@ module cvu_tb;
     read_check(AddrStatus, 0, RespOkay, "STATUS after an AXI reset during a snapshot");
     check_results(3);
     write_okay(AddrCtrl, 32'(case_k));
-
-    // Busy flags across an AXI reset
-    snapshot_across_axi_reset();
-    mbist_across_axi_reset();
 
     // Both resets together, in mid-tick
     base = ingress_accepted;

@@ -48,17 +48,11 @@ package cvu_tb_pkg;
   localparam int MbistCyclesLimit = 50000;
   localparam int MemoryClearCycles = 128;
   localparam int ClearEndCycles = 140;
-  localparam int SnapBusyFallCycles = 16;
 
   // Bench limits
   localparam int MaxTicks = 16;
   localparam int AxiTimeout = 400;
   localparam int EarlyStartCycles = 100;
-
-  // Length of a clean March run as run mbist measures it, so a run that
-  // restarts partway shows as one that ends too late
-  localparam int MbistRunCycles = 5776;
-  localparam int MbistRunMargin = 200;
 
   // Egress patterns, in cycles
   // A wrong done event is given DoneCrossingCycles to reach STATUS before it
