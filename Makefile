@@ -157,13 +157,14 @@ signoff-levels:
 signoff-scripts:
 	$(MAKE) --no-print-directory LEVEL=tile place
 	$(MAKE) --no-print-directory -k check-floorplan-tile check-floorplan-top TOP_PLACED_DEF=build/top/views/cvu_top_6_final.def \
-	  xcheck-gates chain-map-check scan-shift gate-mbist flat-timing measures measure-port-budget
+	  xcheck-gates chain-map-check scan-shift gate-mbist gate-axi-reset-busy flat-timing measures measure-port-budget
 
 # Sign-off of the speed grade from a clean checkout
 # The same layouts, the grade's two configurations (tile first, for the top's levels
 # check), and the project's own checks at the grade's period: flat timing in every
 # mode at both corners, the gate-level March run, the placement targets and the
-# coupling bound. Both runs record their figures in runs/signoff.csv.
+# coupling bound, and the AXI-reset busy bench on the netlists. Both runs record
+# their figures in runs/signoff.csv.
 .PHONY: signoff-grade signoff-grade-levels signoff-grade-scripts
 signoff-grade: signoff-grade-levels signoff-grade-scripts
 
@@ -183,7 +184,9 @@ signoff-grade-scripts: grade-sdc
 	$(MAKE) --no-print-directory LEVEL=tile place
 	$(MAKE) --no-print-directory LEVEL=top place
 	$(MAKE) --no-print-directory -k grade-targets-tile grade-targets-top grade-coupling $(GRADE_FLAT_RUNS) \
-	  gate-mbist GATE_MBIST_PLUSARGS=+clk_period_ps=$(GRADE_PERIOD) measure-ir-grade
+	  gate-mbist GATE_MBIST_PLUSARGS=+clk_period_ps=$(GRADE_PERIOD) \
+	  gate-axi-reset-busy AXI_RESET_BUSY_PLUSARGS=+period_ns=$(shell awk 'BEGIN {print $(GRADE_PERIOD) / 1000}') \
+	  measure-ir-grade
 
 # Committed tile pin order, from the synthesised netlist's ports
 .PHONY: pin-order

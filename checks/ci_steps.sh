@@ -28,6 +28,7 @@ function_lane() {
   step top-function signoff run -j 8 signoff/cvu_top.toml --only lock,design,bench,mutants,coverage --out build/ci/top_function
   step tile-function signoff run -j 8 signoff/cvu_tile.toml --only lock,design,bench --out build/ci/tile_function
   step xcheck-rtl make --no-print-directory xcheck-rtl
+  step axi-reset-busy make --no-print-directory axi-reset-busy
   step lane-swap make --no-print-directory check-lane-swap
   step sum-off make --no-print-directory check-sum-off
   step multiplier make --no-print-directory check-multiplier

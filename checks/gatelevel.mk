@@ -1,4 +1,4 @@
-# Chain map, scan shift and gate-level March runs on the layout netlists
+# Chain map, scan shift, gate-level March runs and the AXI-reset busy bench on the layout netlists
 # The final netlists are used where they exist, the placed ones otherwise.
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -84,6 +84,26 @@ gate-mbist: gatelevel-netlists $(GATELEVEL_BUILD)/cells/asap7_L.v $(GATELEVEL_BU
 	printf '%s\n' $(GATELEVEL_TOP_FILES) checks/gate_mbist/gate_mbist_tb.sv $(GATE_MBIST_FAULT) $(GATE_MBIST_PLUSARGS) > $(GATELEVEL_BUILD)/gate_mbist.f
 	$(SIM_RUN) gate_mbist_tb $(GATELEVEL_BUILD)/gate_mbist.f $(GATELEVEL_BUILD)/gate_mbist.log gates gate_mbist
 	grep -q '^gate_mbist PASS' $(GATELEVEL_BUILD)/gate_mbist.log
+
+# Busy flags across an AXI reset during a snapshot and a March run, on the RTL and on the flat netlists
+# +period_ns=0.909 runs it at the speed grade's clock
+AXI_RESET_BUSY_BENCH = checks/axi_reset_busy/axi_reset_busy_tb.sv
+AXI_RESET_BUSY_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/cvu_top.json"))["files"]))')
+AXI_RESET_BUSY_PLUSARGS ?=
+.PHONY: axi-reset-busy gate-axi-reset-busy
+axi-reset-busy:
+	mkdir -p $(GATELEVEL_BUILD)
+	printf '%s\n' $(AXI_RESET_BUSY_RTL) $(GATELEVEL_MEMORIES) $(AXI_RESET_BUSY_BENCH) $(AXI_RESET_BUSY_PLUSARGS) \
+	  > $(GATELEVEL_BUILD)/axi_reset_busy.f
+	$(SIM_RUN) axi_reset_busy_tb $(GATELEVEL_BUILD)/axi_reset_busy.f $(GATELEVEL_BUILD)/axi_reset_busy.log rtl BENCH
+	test "$$(grep '^BENCH ' $(GATELEVEL_BUILD)/axi_reset_busy.log | tail -n 1)" = "BENCH PASS"
+
+gate-axi-reset-busy: gatelevel-netlists $(GATELEVEL_BUILD)/cells/asap7_L.v $(GATELEVEL_BUILD)/cells/asap7_SL.v
+	printf '%s\n' $(GATELEVEL_TOP_FILES) $(AXI_RESET_BUSY_BENCH) $(AXI_RESET_BUSY_PLUSARGS) \
+	  > $(GATELEVEL_BUILD)/gate_axi_reset_busy.f
+	$(SIM_RUN) axi_reset_busy_tb $(GATELEVEL_BUILD)/gate_axi_reset_busy.f $(GATELEVEL_BUILD)/gate_axi_reset_busy.log \
+	  gates BENCH
+	test "$$(grep '^BENCH ' $(GATELEVEL_BUILD)/gate_axi_reset_busy.log | tail -n 1)" = "BENCH PASS"
 
 # The committed chain map must match the netlists
 .PHONY: chain-map-check

@@ -304,6 +304,38 @@ Each check failed on a copy of the RTL:
        requests first fails with ``snapshot requested 7 cycles after rst_n
        rose has 96 non-zero beats``.
 
+Busy flags across an AXI reset
+------------------------------
+
+The testbench is locked, so the cases for ``SNAP_BUSY`` and ``MBIST_BUSY``
+across an AXI reset are a bench of their own,
+``checks/axi_reset_busy/axi_reset_busy_tb.sv``. It drives ``cvu_top`` at its
+ports with ``out_ready`` high and every reset at its minimum length.
+
+- After two ticks, a snapshot is requested and an AXI reset falls after 100
+  beats. ``STATUS`` must then read exactly ``SNAP_BUSY``. A core reset cuts
+  the snapshot, no ``out_last`` may follow, and ``STATUS`` must read exactly
+  ``SNAP_ABORT``.
+- A second snapshot is requested and crossed by an AXI reset in the same way.
+  ``COMMAND.SNAPSHOT`` must then get ``SLVERR``, ``STATUS`` must read
+  ``SNAP_BUSY`` until the last beat, and exactly 4,096 beats must leave with
+  ``out_last`` on the last. ``STATUS`` must read 0 16 cycles later, and no
+  beat may follow in the next 256 cycles.
+- A March run is started, and an AXI reset falls 1,000 cycles into it.
+  ``STATUS`` must read exactly ``MBIST_BUSY``, and ``COMMAND.MBIST_START``
+  must get ``SLVERR``. The run must end within 200 cycles of a clean run's
+  5,776, which a restart would exceed by about 1,000, with ``MBIST_DONE`` set
+  and the fail copies 0.
+
+``make axi-reset-busy`` runs it on the RTL (in ``make ci``), and ``make
+gate-axi-reset-busy`` on the layout netlists at 1,000 and 909 ps (in ``make
+signoff`` and ``make signoff-grade``). The sign-off configurations of the top
+name it as an extra bench, so that coverage and the mutant draws use it as
+well. On the RTL before the busy flags were carried through the AXI reset it
+fails at its first check (``STATUS`` read 0 where 0x4 was expected). Each
+reset falls at one point in its sequence and in one ``axi_clk`` phase, and no
+access is in flight during it.
+
 Coverage and mutants
 --------------------
 

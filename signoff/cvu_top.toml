@@ -110,3 +110,9 @@ reason = "the slave answers only OKAY (0) or SLVERR (2), so bit 0 of a response 
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 reason = "each reset pin feeds only its own two-stage synchroniser; in scan test the synchroniser's scan flops give the tester the reset"
+
+# The busy flags across an AXI reset, a bench of the project's own beside the locked one
+[[extra_bench]]
+top = "axi_reset_busy_tb"
+files = ["tb/cvu_fault_pkg.sv", "tb/macros/fakeregfile_128x64.sv", "tb/macros/fakeregfile_64x64.sv", "checks/axi_reset_busy/axi_reset_busy_tb.sv"]
+plusargs = ["+seed=1"]
