@@ -303,8 +303,8 @@ tick boundary).
        100 ps at FF. Crossings into ``axi_clk`` need +10 ps of hold at slow
        and at FF with no hold cell, and a short one gets a plain buffer or
        distance.
-     - run 020: the AXI tree leads the crossing registers by 209.3 ps at
-       slow and 134.6 ps at FF after the tree, no hold cell stands on a
+     - run 021: the AXI tree leads the crossing registers by 201.7 ps at
+       slow and 124.5 ps at FF after the tree, no hold cell stands on a
        crossing into ``axi_clk`` (``make measure-cell-classes``), and
        sign-off of ``cvu_top`` and ``cvu_top_1g1`` times every crossing at
        slow and FF
@@ -367,10 +367,10 @@ tick boundary).
      - A track budget: 90 tracks kept free, 101 for free tracks or shields
        beside the nets that fail with coupling doubled, worst first. The
        fallback stays within the same 101 tracks.
-     - global route overflow of the grade's top (run record 020: 49 tracks
+     - global route overflow of the grade's top (run record 021: 21 tracks
        in the strip over column 2, open after three attempts, see the
-       pending list), ``make grade-coupling`` (run record 020: +49.8 ps of
-       setup with coupling doubled and +23.0 ps of hold without it through
+       pending list), ``make grade-coupling`` (run record 021: +21.4 ps of
+       setup with coupling doubled and +27.4 ps of hold without it through
        the tile pins, so the repair covers no net and uses none of the
        tracks)
    * - G7

@@ -500,16 +500,16 @@ higher than the requirements' count and err on the safe side.
      - 0.43% (2.99 mV)
    * - ``cvu_top`` (1.0 GHz)
      - 654.2 for the block, the eight tiles included
-     - 0.22% (1.52 mV)
-     - 0.25% (1.72 mV)
+     - 0.28% (1.95 mV)
+     - 0.29% (2.04 mV)
    * - ``cvu_top_1g1`` (1.1 GHz)
      - 718.1 for the block, the eight tiles included
-     - 0.24% (1.66 mV)
-     - 0.27% (1.89 mV)
+     - 0.31% (2.14 mV)
+     - 0.32% (2.25 mV)
 
-The drops of the two levels add to 0.61% on ``VDD`` and 0.64% on ``VSS`` at
-1.0 GHz, and to 0.67% and 0.70% at 1.1 GHz, against 3%. The figures are from
-the sign-off runs of run record 020 and rest on the abstract memory models,
+The drops of the two levels add to 0.67% on ``VDD`` and 0.68% on ``VSS`` at
+1.0 GHz, and to 0.74% and 0.75% at 1.1 GHz, against 3%. The figures are from
+the sign-off runs of run record 021 and rest on the abstract memory models,
 so they are estimates. The hand-off carries them for each level in
 ``*_ir_drop_estimate.csv``, one row a rail and configuration, with the worst
 instance and its location. Each top run counts the tiles with the tile's own

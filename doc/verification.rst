@@ -422,6 +422,12 @@ survivor is mutant 14, bit 2 of lane 1's stage 0 word inverted, which is
 mutant 11 above under a new number (``make check-lane-swap``), and the top's
 are 7, 31 and 108 as before.
 
+The draws of run record 021's sign-off runs, on the RTL whose busy flags are
+carried through an AXI reset and with the bench for those flags as the top's
+extra bench, give the same counts, also with the locked testbench alone. The
+top's survivors are 7, 31 and 109, and 109 is mutant 108 of the earlier draws
+(the read enable of memory 1 of tile 3 stuck at 1) under a new number.
+
 Mutants 14 and 16 change the rounding carry of the dithered update for
 ``k`` of 8 to 15 (14) and of 14 and 15 (16). The ``k15`` case selected both,
 but its delta clamps to 1.0 on every tick, so its snapshot shows only

@@ -221,3 +221,13 @@ files rest on their typical-only abstract models and are estimates.
      - 0 (router); sign-off DRC passed at both levels
      - tile 3,419.3, top 5,215.0
      - `020 <020-grade-release-layouts.rst>`_
+   * - 021
+     - both
+     - busy flags carried through an AXI reset (RTL change at the top, own bench); the top laid out again, the tile's layout unchanged
+     - tile +96.4 at 1.0 GHz and +5.4 at 909 ps, top +133.6 and +42.6; flat at 909 ps +12.2
+     - 0
+     - tile +7.2, top +9.3
+     - tile 0, top 21 (global route)
+     - 0 (router); sign-off DRC passed at both levels
+     - tile 3,419.3, top 5,199.1
+     - `021 <021-busy-flags-axi-reset.rst>`_

@@ -32,32 +32,32 @@ cvu_tile_1g1,wire_length_um,124729
 cvu_top,bench_mbist_cycles,5776
 cvu_top,bench_snapshot_cycles,4096
 cvu_top,bench_tick_cycles,512
-cvu_top,cell_area_um2,5214.99
+cvu_top,cell_area_um2,5199.13
 cvu_top,core_area_um2,126150
 cvu_top,die_area_um2,127895
 cvu_top,excepted_endpoints,12
 cvu_top,exceptions,20
-cvu_top,hold_slack_ns,0.003927
+cvu_top,hold_slack_ns,0.009335
 cvu_top,max_delays_ns,13
 cvu_top,period_ns,1
-cvu_top,power_mw,654.178
-cvu_top,setup_slack_ns,0.141693
-cvu_top,synth_cells,26598
-cvu_top,timed_endpoints,51449
-cvu_top,wire_length_um,563835
+cvu_top,power_mw,654.165
+cvu_top,setup_slack_ns,0.133587
+cvu_top,synth_cells,26361
+cvu_top,timed_endpoints,51470
+cvu_top,wire_length_um,561979
 cvu_top_1g1,bench_mbist_cycles,5776
 cvu_top_1g1,bench_snapshot_cycles,4096
 cvu_top_1g1,bench_tick_cycles,512
-cvu_top_1g1,cell_area_um2,5214.99
+cvu_top_1g1,cell_area_um2,5199.13
 cvu_top_1g1,core_area_um2,126150
 cvu_top_1g1,die_area_um2,127895
 cvu_top_1g1,excepted_endpoints,12
 cvu_top_1g1,exceptions,20
-cvu_top_1g1,hold_slack_ns,0.003927
+cvu_top_1g1,hold_slack_ns,0.009335
 cvu_top_1g1,max_delays_ns,12.727
 cvu_top_1g1,period_ns,0.909
-cvu_top_1g1,power_mw,718.092
-cvu_top_1g1,setup_slack_ns,0.050693
-cvu_top_1g1,synth_cells,26598
-cvu_top_1g1,timed_endpoints,51449
-cvu_top_1g1,wire_length_um,563835
+cvu_top_1g1,power_mw,718.078
+cvu_top_1g1,setup_slack_ns,0.042587
+cvu_top_1g1,synth_cells,26361
+cvu_top_1g1,timed_endpoints,51470
+cvu_top_1g1,wire_length_um,561979
