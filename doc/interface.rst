@@ -60,10 +60,12 @@ The AXI registers (``CTRL``, the sticky ``STATUS`` bits and the
 
 While the AXI domain is in reset, ``s_axi_awready``, ``s_axi_wready``,
 ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low. An AXI
-reset returns every AXI register to its reset value and abandons an access
-in flight. A write accepted after ``axi_rst_n`` falls may or may not take
-effect. The core domain goes on: a sweep or snapshot in progress
-completes, and the next sweep samples ``CTRL.K`` at its reset value.
+reset returns every AXI register to its reset value, except that
+``SNAP_BUSY`` and ``MBIST_BUSY`` keep following work of the core (Test and
+modes), and abandons an access in flight. A write accepted after
+``axi_rst_n`` falls may or may not take effect. The core domain goes on: a
+sweep or snapshot in progress completes, and the next sweep samples
+``CTRL.K`` at its reset value.
 
 No reset creates an event in the other domain. A request or completion that
 crosses between the domains is a toggle, and the receiver ignores the toggle
