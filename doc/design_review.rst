@@ -33,8 +33,8 @@ been made yet are marked planned.
    * - R2
      - A snapshot started right after the sweep scales its first beats,
        ``C_00`` among them, with the previous tick's delta and mu, because
-       the divide ends about 30 cycles later. A snapshot before any tick has
-       no delta at all.
+       the divide ends tens of cycles later (Specification, Cycles at the
+       ports). A snapshot before any tick has no delta at all.
      - high
      - The scalers load delta and mu when the divide ends and hold back read
        credits until then. A core reset sets delta and mu to 0. The start
@@ -282,7 +282,8 @@ tick boundary).
      - The multiplier keeps two stages. Stage 1 reduces the partial products
        to two carry-save rows, and stage 2 is one 32-bit add. The latency is
        unchanged, so the read request and the squares need no new register,
-       delta is ready after 30 cycles and the first beat leaves after 65.
+       and delta and the first beat come at the cycles in Specification,
+       Cycles at the ports.
      - ``workload`` (products and sums against the model), ``snapshot``
        (first beat within 96 cycles); run 020: no multiplier endpoint misses
        setup at 909 ps in the placed tile (the only miss before repair is a

@@ -260,9 +260,10 @@ and shrink almost twice as far.
 
 The top divides once per tick, sequentially. The clamp is decided first by a
 compare (``S_dev >= (2^(k+1) - 1) S_off`` gives 32768). Otherwise the
-quotient is below ``2^15`` and takes 15 steps of restoring division. delta is
-ready 26 cycles after the top's sweep ends, counting the loop's drain, the
-row chains and the divide (measured in the RTL simulation).
+quotient is below ``2^15`` and takes 15 steps of restoring division. The
+cycles from the end of the top's sweep until delta is ready, through the
+loop's drain, the row chains and the divide, are in Speed grade 1.1 GHz,
+Cycles at the ports.
 
 Snapshot
 ~~~~~~~~
@@ -303,10 +304,10 @@ the rate stays one beat a cycle. A single output register whose enable
 followed ``out_ready`` missed setup by 15.9 ps at the top (run record 011).
 
 The scalers load delta and mu when the divide ends and hold back every credit
-until then, so no beat uses an older delta. The first beat leaves 60 cycles
-after the end of a sweep that was in progress at the request, against the
-bound of 96 in Interface, and about 19 cycles after a request when no sweep
-runs (both measured in the RTL simulation). Before the first tick
+until then, so no beat uses an older delta. Speed grade 1.1 GHz, Cycles at
+the ports gives the cycles until the first beat leaves, after a request with
+no sweep in progress and after the end of a sweep in progress at the request.
+Before the first tick
 after a core reset, ``C``, delta and mu are all 0, so a snapshot streams
 zeros.
 
@@ -870,11 +871,30 @@ Cycles at the ports
 
 The tick, the snapshot stream and the March run keep their cycles. The new
 register stages lengthen internal latencies, and the one that reaches a port,
-the first beat of a snapshot, stays within its bound in Interface. delta gains
-four cycles (the loop's sixth stage, the sums' carry, the reduction's landing
-register and the divide's split product) and the first beat one more for the
+the first beat of a snapshot, stays within its bound in Interface. The tiles'
+sums come two cycles later (the loop's sixth stage and the sums' carry) and
+the reduction's total one more (its landing register). The product of delta
+and mu now takes two cycles after the quotient, where release 1.0 built it
+alongside the quotient bits, which adds one cycle to a divided delta and two
+to a clamped one. The first beat comes one cycle later again, for the
 scalers' added stage. The multipliers keep their two stages, so the read
-requests and the squares add nothing:
+requests and the squares add nothing.
+
+The table below is the one place that states the latencies of delta and of the
+first beat. They are counted in rising edges of ``clk``: from the edge on
+which the tick control's sweep count reaches 0, or the edge that accepts the
+``COMMAND`` write, to the edge after which delta holds its new value or
+``out_valid`` is high. The beat is taken on the next edge with ``out_ready``
+high. Where two figures are given, the first is for a tick whose delta is
+clamped to 1 and the second for one that is divided. They were counted in RTL
+simulations in ``func`` mode, with ``out_ready`` high, ``axi_clk`` at half of
+``clk`` as in Interface and 15 ticks of returns at ``K`` 6 and then 1, by a
+probe on the tick control, the divide and ``out_valid`` in a scratch bench
+that is not committed: one of this design, and one of release 1.0.1's RTL for
+release 1.0, whose RTL it keeps. Every clamped tick of a run gave the same
+count and so did every divided one. The 14 cycles between the two (15 in
+release 1.0, whose divide took one step more) are the divide's steps in the
+RTL.
 
 .. list-table::
    :header-rows: 1
@@ -896,12 +916,16 @@ requests and the squares add nothing:
      - 6 cycles
      - 6
    * - delta ready after the top's sweep ends
-     - 26 cycles
-     - 30 cycles (planned)
+     - 28 cycles clamped, 43 divided
+     - 33 cycles clamped, 47 divided
      - none of its own
-   * - First beat after the end of the sweep in progress
-     - 60 cycles
-     - 65 cycles (planned)
+   * - First beat after the end of the sweep in progress at the request
+     - 47 cycles clamped, 62 divided
+     - 53 cycles clamped, 67 divided
+     - 96 (Interface)
+   * - First beat after the ``COMMAND`` write, with no sweep in progress
+     - 20 cycles
+     - 21 cycles
      - 96 (Interface)
    * - Memory clear after a core reset
      - 131 cycles

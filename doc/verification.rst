@@ -125,10 +125,10 @@ Latencies
 ~~~~~~~~~
 
 The speed grade lengthens latencies inside the top (Specification, Cycles at
-the ports). delta is ready 30 cycles after the sweep instead of 26, the first
-beat leaves 65 cycles after it instead of 60, the snapshot round trip grows
-from 16 to 17 cycles and the egress FIFO from 18 to 19 beats, and the sums
-arrive a cycle later. We read every check of the testbench for a figure that
+the ports, which gives the latencies of delta and of the first beat). delta
+and the first beat come later, the snapshot round trip grows from 16 to 17
+cycles and the egress FIFO from 18 to 19 beats, and the tiles' sums arrive
+two cycles later. We read every check of the testbench for a figure that
 rests on one of these. None compares a latency with the design's own value.
 The checks that count cycles hold the design to a bound of Interface, and the
 waits that place stimulus leave room for the added cycles:
@@ -193,8 +193,9 @@ not bound, and it let the first beat come about 180 cycles after the sweep's
 end. The end of a sweep is not seen at the ports, but a tick is counted in
 ``TICK_COUNT`` only after its sweep has ended. The run now polls
 ``TICK_COUNT`` while the snapshot streams and fails when the first beat
-comes more than 96 cycles after the read that shows the tick. On the RTL it
-comes 16 cycles after that read.
+comes more than 96 cycles after the read that shows the tick. In the
+sign-off of run record 021 the run's log gives 13 cycles after that read, on
+the RTL in both top configurations and on ``cvu_top_1g1``'s final netlist.
 
 We checked the testbench on copies of the RTL that add the grade's
 latencies at the ports, and on copies that hold the read credits back
