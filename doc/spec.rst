@@ -1402,10 +1402,12 @@ and on the same top no path through the tile pins fails with coupling
 doubled: ``make grade-coupling`` reads +36.2 ps of setup at slow with
 coupling doubled and +27.3 ps of hold at FF with it removed. The repair
 therefore covers no net, none of the 101 tracks is used, and the router's
-cures stay off as in release 1.0. On the final top the figures are +15.0
-and +42.0 ps. Away from the tile pins, 34 endpoints in the strip miss setup
-by up to 65.2 ps with coupling doubled. That bound is not a limit, and
-those paths meet setup with the extracted coupling (+19.3 ps).
+cures stay off as in release 1.0. On run record 021's top the figures are
+21.4 and 27.4 ps of slack. Away from the tile pins, 6 endpoints in the strip
+miss setup by up to 29.3 ps with coupling doubled (34 by up to 65.2 ps in
+run record 018). That bound is not a limit, and every endpoint of the top
+meets setup with the extracted coupling (+30.6 ps at worst) and hold with
+coupling removed (+0.8 ps at worst).
 
 Power, scan and area
 ~~~~~~~~~~~~~~~~~~~~
